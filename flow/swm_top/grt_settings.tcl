@@ -32,25 +32,88 @@ puts "grt settings: non-default rules taken off $ndr_nets clock nets"
 # end clean.
 set grt_extra_args {-congestion_iterations 8 -allow_congestion}
 
-# Routing grid origin
-# The router's 7.2 um cells start at the die's origin. The north tiles' link
-# edge then lay 0.18 um below a cell boundary, their pins were counted in the
-# cells inside the tiles, and every upright edge into those cells overflowed
-# (338 of 377 overflowing edges, top-grt-4). Moved up by 3.6 um, the grid
-# puts the south row's link edge 1.26 um and the north row's 3.42 um from a
-# cell boundary; the tiles' west and east edges stay at least 1 um from one.
+# Tile edges against the routing cells
+# The router's 7.2 um cells start at the die's origin. The floorplan places
+# the north row so that its link edge lies as far inside a cell as the south
+# row's; an origin given to the router (-grid_origin) was printed but not
+# applied by this OpenROAD (run top-grt-4), so the placement does it.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set grid_y 3.6
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "swm_tile"} continue
   foreach edge [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]] {
-    set offset [expr {fmod($edge / double($dbu) - $grid_y, 7.2)}]
-    if {$offset < 0} { set offset [expr {$offset + 7.2}] }
-    puts [format "grt settings: tile edge at y = %.2f um lies %.2f um above a routing cell boundary" \
-      [expr {$edge / double($dbu)}] $offset]
+    puts [format "grt settings: %s edge at y = %.2f um lies %.2f um above a routing cell boundary" \
+      [$inst getName] [expr {$edge / double($dbu)}] [expr {fmod($edge / double($dbu), 7.2)}]]
   }
 }
-lappend grt_extra_args -grid_origin [list 0 [expr {round($grid_y * $dbu)}]]
+
+# Metal5 over the macros
+# The top's grid joins each SRAM's Metal4 supply bars to TopMetal1, and each
+# tile's Metal4 straps to TopMetal2, by via stacks whose Metal5 pads (up to
+# 4.0 x 4.42 um) stand on the tracks that the top's wires take across the
+# macros. The global router counts the grid's wires but skips its vias, and
+# in the probe of run top-route-1, 1,016 of the 1,067 Metal5 markers were
+# against such stacks over the SRAMs. A Metal5 wire on a track that a pad
+# crosses cannot pass the macro, so for global routing each pad becomes a
+# band of obstruction across the whole macro, wider by a wire's half width
+# and its spacing. On the placement of run top-cts-3 the bands took Metal5's
+# resources from 2,073,465 to 1,752,560. The route stage takes the bands
+# out before detailed routing; the block's property grt_metal5_bands counts
+# them.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+if {[$metal5 getDirection] ne "HORIZONTAL"} {
+  error "grt settings: the Metal5 bands assume horizontal Metal5"
+}
+set clearance [expr {round((0.1 + 0.21) * $dbu)}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+set spans [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} continue
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] ne "Metal5" && [[$via getTopLayer] getName] ne "Metal5"} continue
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+          dict lappend spans [$inst getName] [list [expr {[$sbox yMin] - $clearance}] [expr {[$sbox yMax] + $clearance}]]
+          break
+        }
+      }
+    }
+  }
+}
+set bands 0
+dict for {name intervals} $spans {
+  set box [[$block findInst $name] getBBox]
+  set merged {}
+  foreach interval [lsort -integer -index 0 $intervals] {
+    lassign $interval low high
+    if {[llength $merged] && $low <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $high)}]
+    } else {
+      lappend merged [list $low $high]
+    }
+  }
+  foreach interval $merged {
+    odb::dbObstruction_create $block $metal5 [$box xMin] [expr {max([lindex $interval 0], [$box yMin])}] \
+      [$box xMax] [expr {min([lindex $interval 1], [$box yMax])}]
+    incr bands
+  }
+}
+odb::dbIntProperty_create $block grt_metal5_bands $bands
+puts "grt settings: $bands Metal5 bands over [dict size $spans] macros"
 
 # No antenna repair on the global route
 # With overflow left, every incremental global route runs all its iterations

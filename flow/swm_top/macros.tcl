@@ -27,6 +27,22 @@ proc keep_out {inst halo} {
 # Spine across both tile columns, centred on the die's height
 set spine_bottom [expr {$margin_y + round(($die_height / 2 - $spine_height / 2 - $margin_y) / $row_height) * $row_height}]
 set spine_top [expr {$spine_bottom + $spine_height}]
+
+# North row's link edge against the global router's cells
+# The global router counts a pin in the 7.2 um routing cell that holds the
+# pin's centre. The south row's link edge lies 2.34 um above a cell boundary,
+# so its 1 um pins sit in a cell that is mostly outside the tile. At the
+# spine's top the north row's link edge lay 0.18 um below a boundary, its
+# pins were counted in the cells inside the tile, where the tile's
+# obstructions leave no room, and every net to them overflowed one edge
+# there (338 of 377 overflowing edges, run top-grt-4). The north row is
+# raised to the first place whose link edge lies as far below a boundary as
+# the south row's lies above one.
+set gcell 7.2
+set south_cover [expr {fmod($spine_bottom, $gcell)}]
+set north_y [expr {ceil(($spine_top + $south_cover) / $gcell) * $gcell - $south_cover}]
+puts [format "North row at %.2f um, %.2f um above the spine's top; link edges %.2f um into their routing cells" \
+  $north_y [expr {$north_y - $spine_top}] $south_cover]
 lassign [tile_x $die_width] west_tile_x east_tile_x
 set spine_west $west_tile_x
 set spine_east [expr {$east_tile_x + $tile_width}]
@@ -40,7 +56,7 @@ foreach cell [get_cells -filter "ref_name == swm_tile"] {
   if {$tile / 2 == 0} {
     place_fixed $inst $x [expr {$spine_bottom - $tile_height}] R0
   } else {
-    place_fixed $inst $x $spine_top MX
+    place_fixed $inst $x $north_y MX
   }
   keep_out $inst $tile_halo
   puts [format "Tile %-8s %-2s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
@@ -82,7 +98,7 @@ foreach port $ports {
 # well. The compute clock and the wires across the tiles need no cells there.
 cut_rows -halo_width_x $tile_halo -halo_width_y $tile_halo -row_min_width 40
 foreach row {0 1} {
-  set y [expr {$row == 0 ? $spine_bottom - $tile_height : $spine_top}]
+  set y [expr {$row == 0 ? $spine_bottom - $tile_height : $north_y}]
   odb::dbBlockage_create $block [expr {round(($west_tile_x + $tile_width) * $dbu)}] [expr {round($y * $dbu)}] \
     [expr {round($east_tile_x * $dbu)}] [expr {round(($y + $tile_height) * $dbu)}]
 }
@@ -103,3 +119,82 @@ foreach {x1 x2} [list [expr {$west_tile_x + 30.0}] $mouth_west $mouth_east [expr
     [expr {round($x2 * $dbu)}] [expr {round($strip_top * $dbu)}]
 }
 puts [format "South strip blocked under the tiles but for x %.1f to %.1f um" $mouth_west $mouth_east]
+
+# Tie cells of the SRAMs' constant pins
+# The netlist clean-up gives each constant pin its own tie cell: 256 for each
+# SRAM, 4,096 in all. The SRAMs' halos keep them out of the 40 um beside the
+# pins, and in the placement of run top-cts-3, 2,908 of them stood 550 to
+# 600 um from their pin, most in the channel of the next SRAM column, so
+# that their nets crossed that column on Metal5, the only layer the top has
+# over an SRAM. Here the constant pins of each SRAM share a tie cell by
+# eights (the kit's fanout limit), taken in order along the pin edge, and
+# each tie starts just outside the halo beside its group.
+set tie_fanout 8
+set ties_before 0
+set ties_after 0
+foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
+  set sram [sta::sta_to_db_inst $cell]
+  set box [$sram getBBox]
+  set upright [expr {[$sram getOrient] in {R90 R270 MXR90 MYR90}}]
+  set groups [dict create]
+  foreach iterm [$sram getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} continue
+    if {[llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} continue
+    set tie ""
+    foreach other [$net getITerms] {
+      set type [[[$other getInst] getMaster] getName]
+      if {$other ne $iterm && $type in {sg13g2_tielo sg13g2_tiehi}} {
+        set tie $other
+        break
+      }
+    }
+    if {$tie eq ""} continue
+    set pin [$iterm getBBox]
+    set along [expr {$upright ? ([$pin yMin] + [$pin yMax]) / 2 : ([$pin xMin] + [$pin xMax]) / 2}]
+    dict lappend groups $type [list $along $iterm $tie]
+  }
+  dict for {type pins} $groups {
+    set pins [lsort -integer -index 0 $pins]
+    incr ties_before [llength $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $tie_fanout} {
+      set group [lrange $pins $first [expr {$first + $tie_fanout - 1}]]
+      set keep [lindex [lindex $group 0] 2]
+      set keep_net [$keep getNet]
+      set sum 0
+      foreach member $group {
+        lassign $member along iterm tie
+        set sum [expr {$sum + $along}]
+        if {$tie eq $keep} continue
+        set net [$iterm getNet]
+        set inst [$tie getInst]
+        $iterm disconnect
+        $iterm connect $keep_net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+      incr ties_after
+      # Beside the group, outside the halo on the pin edge's side
+      set along [expr {$sum / [llength $group]}]
+      set pin [[lindex [lindex $group 0] 1] getBBox]
+      set centre_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set centre_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set gaps [list [expr {$centre_x - [$box xMin]}] [expr {[$box xMax] - $centre_x}] \
+        [expr {$centre_y - [$box yMin]}] [expr {[$box yMax] - $centre_y}]]
+      set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+      set reach [expr {round(($sram_halo + 1.0) * $dbu)}]
+      set inst [$keep getInst]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      switch $side {
+        0 { set x [expr {[$box xMin] - $reach - $width}]; set y $along }
+        1 { set x [expr {[$box xMax] + $reach}]; set y $along }
+        2 { set x $along; set y [expr {[$box yMin] - $reach - $height}] }
+        3 { set x $along; set y [expr {[$box yMax] + $reach}] }
+      }
+      $inst setLocation [expr {round($x)}] [expr {round($y)}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+puts "SRAM constant pins: $ties_before tie cells merged into $ties_after, at most $tie_fanout pins each"

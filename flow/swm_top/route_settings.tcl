@@ -10,3 +10,23 @@ set droute_end_iter 15
 set antenna_rounds 1
 set route_may_fail 1
 set route_may_fail_reason "the top's detailed route does not converge (top-route-2); its markers stay open in sign-off"
+
+# The Metal5 bands of the global route (see the grt settings) leave before
+# detailed routing, which reads the grid's vias itself.
+set block [ord::get_db_block]
+set property [odb::dbIntProperty_find $block grt_metal5_bands]
+if {$property eq "NULL"} {
+  error "route settings: grt.odb records no Metal5 bands"
+}
+set removed 0
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] eq "Metal5"} {
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+}
+if {$removed != [$property getValue]} {
+  error "route settings: removed $removed Metal5 obstructions, the global route made [$property getValue]"
+}
+odb::dbProperty_destroy $property
+puts "route settings: $removed Metal5 bands of the global route removed"
