@@ -40,6 +40,9 @@ top-cts-3     top       clock tree       -1.627      -106.6  +0.077  n/a       n
 top-grt-4     top       global route     -1.551      -79.94  +0.061  806       n/a    831,213   e80197e
 top-route-2   top       detailed route   n/a         n/a     n/a     2,362     n/a    831,213   e80197e
 top-route-3   top       detailed route   n/a         n/a     n/a     1,604     n/a    831,213   1e1bab9
+top-cts-4     top       clock tree       -1.880      -149.8  +0.098  n/a       n/a    810,971   bf8914d
+top-grt-5     top       global route     -2.019      -163.1  +0.017  90        n/a    815,996   bf8914d
+top-route-4   top       detailed route   n/a         n/a     n/a     319       n/a    815,996   bf8914d
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal

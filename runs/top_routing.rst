@@ -153,3 +153,80 @@ have Metal5 pads. The wires that cross the SRAMs on Metal5 run into them.
 The global router reads a supply net's wires but not its vias, so it does
 not count those pads; they are the next thing to give it, for example as
 Metal5 obstructions over the stacks during the initial route.
+
+Three causes taken out (top-cts-4, top-grt-5, commit bf8914d)
+--------------------------------------------------------------
+
+Three probes of top-cts-3's database (scripts outside the flow) found where
+the global router's picture of the top was wrong:
+
+- The north row's link-edge pins (see top-grt-4). The floorplan now raises
+  the north row by 5.04 um, to y = 1437.66 um, so that its link edge lies
+  2.34 um inside a 7.2 um routing cell, as the south row's does.
+- The SRAMs' constant pins. The netlist clean-up gives each constant pin a
+  tie cell of its own, 4,096 in all, and the SRAMs' 40 um halos keep them
+  away from the pins. In top-cts-3's placement 2,908 of them stood 550 to
+  600 um from their pin, most in the channel of the next SRAM column, so
+  that their nets crossed that column on Metal5; the nets named in the
+  overflow over the south-east SRAM column were such ties (for example
+  ``B_DIN[0]`` of ``g_feeder[1]``'s third SRAM, tied from x = 1,563 um to a
+  pin at x = 1,254 um). The floorplan now gives each group of eight
+  constant pins along an SRAM's pin edge one tie cell, started beside the
+  group: 4,064 ties became 528.
+- The grid's via stacks. A count of the supply nets' vias on top-cts-3's
+  database found 2,560 stacks over the SRAMs with Metal5 pads of 4.0 x 4.42
+  and 4.0 x 2.81 um and 960 over the tiles of 2.2 x 4.0 um. Given to the
+  router as obstructions of their own size, they took 1% off Metal5's
+  resources and the router still sent its wires over the SRAMs (overflow
+  952 against 806 without them); as bands across each macro (a wire on a
+  track that a pad crosses cannot pass the macro) they took Metal5's
+  derated resources from 2,073,465 to 1,752,560. The grt stage of the top now makes those 1,376
+  bands for its routes, and the route stage takes them out again before
+  detailed routing.
+
+The rebuilt top (from the floorplan, commit bf8914d)::
+
+    top-cts-4   after the tree and repair, scan_en free:  setup -1.880 ns (scan_en),
+                hold +0.098 ns fast; scan_en held at 0 (placement parasitics):
+                setup -0.101 ns (ig0_valid into port 0's input registers), hold +0.098 ns
+    top-grt-5   overflow 90 (Metal2 1, Metal3 10, Metal4 35, Metal5 44), demand
+                780,359 against 1,020,181 in top-grt-4; after repair, hold
+                +0.017 ns fast; scan_en held at 0 (placement parasitics) setup
+                -0.073 ns on input ports of port 2, whose paths carry three hold
+                buffers of about 0.85 ns each
+
+The 90 overflowing edges left lie in the spine. The functional misses are
+input ports whose hold repair against the fast corner added delay that the
+slow corner then misses by up to 0.1 ns.
+
+Detailed routing after the fixes (top-route-4, commit bf8914d)
+--------------------------------------------------------------
+
+From top-grt-5 the detailed router went from 16,986 markers to 319 in its
+fifteen iterations (36 minutes on 8 threads), against 21,049 and 1,604 after
+thirteen in top-route-3::
+
+    0 16986   1 3749   2 3138   3 512   4 455   5 431   6 419   7 418
+    8 417     9 407   10 405   11 392  12 384  13 368  14 354   end 319
+
+    Viol/Layer      Metal4 Metal5
+    Metal Spacing        1      8
+    Short              218     92
+
+217 of the 219 Metal4 markers are wires of the top inside a tile, within
+15 um of its link edge, on the tile's own Metal4 supply straps (for
+example at x = 2,564.06 to 2,564.26 um, up to 3 um inside ``u_tile3``, on the
+VDD strap at 175.22 to 177.42 um of the tile). No signal pin of the tile
+lies under those straps; the router, out of room in front of the link edge,
+ends such wires there. All 100 Metal5 markers are against the supply, in
+pairs 75.6 um apart, 27 to 34 um and 103 to 110 um east of an SRAM's west
+edge: wires that cross an SRAM on a track that a via stack of its grid
+holds.
+
+After the route, antenna repair (924 nets over the rule) stopped the stage
+with ODB-0373: a diode was to join one of the nets of the top's own reset
+and scan-enable buffer trees, which carry the do-not-touch flag. The stage
+wrote no database. The route settings now take the flag off those nets
+before routing (nothing but antenna repair changes the netlist after that
+point), and stop after ten iterations, since the last six of top-route-4
+took 25 minutes for 98 markers.
