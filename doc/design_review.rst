@@ -132,4 +132,5 @@ The spine is 400 um high instead of about 260 um, because at 260 um its cells
 took 67 % of its rows and the detailed router could not clear the wiring in
 front of the tiles' link edges (run top-route-1). The die keeps its size; the
 south strip under the tiles grows. This change has not had a review of its
-own either.
+own either, nor has the north row's rise of 5.04 um (run top-grt-5), which
+puts its link edge inside a routing cell as the south row's is.

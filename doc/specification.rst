@@ -428,6 +428,9 @@ within 70 um behind the link edges, where global routing had sent wires that
 found no room in front of them (run top-route-1). At 400 um the spine's cells
 take about 44 % of its rows. The die does not grow, since its height is set
 by the three rows of SRAMs; the south strip under the tiles grows instead.
+The north row stands 5.04 um higher still (the spine is 405.72 um between the
+rows), so that its link edge lies 2.34 um inside one of the global router's
+7.2 um routing cells, as the south row's does (run top-grt-5).
 
 The SRAMs stand mostly R90 in columns, with their pins facing east, and each
 column has a 40 um logic channel on its pin side for the write, bypass and

@@ -53,11 +53,16 @@ layout.read(os.path.join(platform, "gds", "sg13g2_stdcell.gds"))
 # so that nothing is drawn twice.
 skip = pya.LoadLayoutOptions()
 skip.cell_conflict_resolution = pya.LoadLayoutOptions.SkipNewCell
+empty_in_source = {}
 for path in macro_gds_paths:
     if not os.path.isfile(path):
         sys.exit(f"stream.py: macro GDS not found: {path}")
     probe = pya.Layout()
     probe.read(path)
+    # The kit's SRAM layout has empty placeholder cells of its own
+    for cell in probe.each_cell():
+        if cell.is_empty():
+            empty_in_source[cell.name] = path
     for macro in probe.top_cells():
         cell = layout.cell(macro.name)
         if cell is None:
@@ -70,8 +75,16 @@ output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)  # noqa: F821
 
-# Every cell has a layout and hangs below the top
-errors = [f"cell {cell.name} has no layout" for cell in output.each_cell() if cell.is_empty()]
+# Every cell has a layout and hangs below the top, but for cells that are
+# empty in the macro GDS that they come from
+errors = []
+for cell in output.each_cell():
+    if not cell.is_empty():
+        continue
+    if cell.name in empty_in_source:
+        print(f"stream.py: note: cell {cell.name} is empty in {empty_in_source[cell.name]} itself")
+    else:
+        errors.append(f"cell {cell.name} has no layout")
 errors += [f"cell {cell.name} is not placed" for cell in output.each_cell()
            if cell.name != design and cell.parent_cells() == 0]  # noqa: F821
 
