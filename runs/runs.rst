@@ -43,6 +43,7 @@ top-route-3   top       detailed route   n/a         n/a     n/a     1,604     n
 top-cts-4     top       clock tree       -1.880      -149.8  +0.098  n/a       n/a    810,971   bf8914d
 top-grt-5     top       global route     -2.019      -163.1  +0.017  90        n/a    815,996   bf8914d
 top-route-4   top       detailed route   n/a         n/a     n/a     319       n/a    815,996   bf8914d
+top-route-5   top       detailed route   n/a         n/a     n/a     889       n/a    n/a       d2ed9eb
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal

@@ -230,3 +230,41 @@ wrote no database. The route settings now take the flag off those nets
 before routing (nothing but antenna repair changes the netlist after that
 point), and stop after ten iterations, since the last six of top-route-4
 took 25 minutes for 98 markers.
+
+Detailed routing with antenna repair (top-route-5, commit d2ed9eb)
+------------------------------------------------------------------
+
+The route stage with ten iterations, one round of antenna repair and ten
+more, from the same top-grt-5 database. The first ten iterations repeated
+top-route-4's figures exactly (405 markers). Antenna repair then found 924
+nets over the rule, put in 1,429 diodes, and the detailed router, which
+routes every net again after such a change, came to 889 markers after its
+second ten, with 20 nets still over the antenna rule::
+
+    first pass   16986 3749 3138 512 455 431 419 418 417 407 405
+    second pass  17790 2964 2386 1450 1317 1264 1206 1135 1084 996 889
+
+    Viol/Layer      Metal2 Metal3 Metal4 Metal5
+    Metal Spacing        9      1     20     24
+    Short               37      6    594    198
+
+By what the markers touch: 553 on Metal4 against a tile's obstruction or a
+supply net, 221 on Metal5 against a supply net, 4 against an SRAM, and 111
+between signal nets only (57 on Metal4, 46 on Metal2). The stage
+wrote route.odb with these markers, and the final stage, the GDS and a whole
+sign-off run followed.
+
+A probe of the same database (a script outside the flow, on 4 threads) ran
+the global route stage with antenna repair after the initial route instead
+of after detailed routing, so that the detailed router would route once.
+Repair inserted 1,141 diodes and 206 jumpers, and its incremental global
+route stopped with GRT-0232 (routing congestion too high), since that route
+does not allow the congestion that the initial route leaves. The top keeps
+its antenna repair after detailed routing.
+
+The first stream of this route stopped on four cells of the kit's SRAM
+layout that are empty in the kit's own GDS; ``stream.py`` now accepts cells
+that are empty in the macro GDS they come from (commit 1be3fff). The scan
+shift simulation then stopped in Verilator on nets of the top's buffer
+trees that carry the same name as their driving buffer, which Verilog does
+not allow; the final stage now renames such nets (2,114 of them).
