@@ -29,6 +29,12 @@ lef = "build/swm_tile/views/swm_tile.lef"
 gds = "build/swm_tile/final.gds"
 lib = { slow = "build/swm_tile/views/swm_tile_slow.lib", typical = "build/swm_tile/views/swm_tile_typ.lib", fast = "build/swm_tile/views/swm_tile_fast.lib" }
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]", "hburst", "hprot"]
+reason = "AHB-Lite attributes that the configuration port does not use: a transfer starts on htrans[1] (NONSEQ or SEQ) alone, and the burst type and protection change nothing in a register access"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
