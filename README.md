@@ -10,25 +10,44 @@ a stall. It is hardened on IHP SG13G2 as one switch tile, placed four times,
 and a top level that holds the feeders with their 16 two-port SRAMs, the
 middle stage and the AHB-Lite configuration port.
 
-![The placed top, 3,197 x 2,465 um (run top-cts-3's placement)](runs/img/top_placed.png)
+![The routed top, 3,197 x 2,465 um (run top-route-5, commit 99ea6d5)](runs/img/top_final.png)
 
-The placed top that runs top-cts-3 to top-route-3 start from (commit
-e80197e): the 16 SRAMs in six columns on the west side, the four tiles (the
-north row mirrored to face the spine) and the 400 um spine between the rows. `runs/img/tile_final.png` shows the routed tile.
+The routed top of run top-route-5 (commit 99ea6d5, the flow of commit
+d2ed9eb with the final stage's renaming of 1be3fff and 99ea6d5): the 16 SRAMs
+in six columns on the west side, the four tiles (the north row mirrored to
+face the spine) and the spine between the rows; Metal5, the only layer that
+the top routes over a macro, is the pink. `runs/img/top_placed.png` shows the
+same placement without wires, and `runs/img/tile_final.png` the routed tile.
 
 ## Status
 
 The tile is signed off: `signoff run signoff/swm_tile.toml` gives SIGNOFF
-PASS (run tile-so-4, commit d9500ca, the same layout as tile-so-3 at
-08d1bf0). The top is not signed off and has no whole sign-off run of its
-routed layout. Its global route now fits (806 overflow, run top-grt-4,
-commit e80197e, against 67,249 at top-place-6), after two fixes found by
-reading the router's resources and markers: this OpenROAD's global router
-gave no capacity to any layer over a hardened block, and the spine was too
-dense at 260 um. Its detailed route does not converge (see the open items),
-so the flow stops it after 15 iterations and goes on with the markers left
-(commit 1e1bab9). The figures below for the whole block come from the bench
-and from the tile alone, and from the top's own stage reports.
+PASS (run tile-so-4, commit d9500ca). Its layout rebuilt with the committed
+scripts of commit 99ea6d5, from the clock tree on, is the same byte for byte
+(final.odb, final.v, final.def and GDS).
+
+The top is not signed off. It has a GDS from the committed scripts and a
+whole sign-off run of it in both modes (top-so-2, layout of top-route-5),
+whose verdict is SIGNOFF FAIL: routing, antenna, drc, lvs, slack and
+electrical miss, as `signoff/pending` lists with their figures, and the
+other checks, IR drop and power among them, pass. The remaining work is
+physical:
+
+- The detailed route ends with 889 markers (553 of them Metal4 inside the
+  tiles behind their link edges, 221 Metal5 against the SRAMs' via stacks),
+  which give sign-off's 163 shorts, 59 DRC markers and 13 LVS shorts.
+- Setup misses by 1.810 ns at the slow corner on 49 input paths of port 2,
+  whose hold buffers add about 2.5 ns, and hold by 0.080 ns at the fast
+  corner on 18 paths into port 0's first SRAM.
+- The compute clock's arrivals spread 1.159 ns at the slow corner, against
+  0.7 ns.
+
+This session's fixes took the top's global route overflow from 806 to 90 and
+its detailed route from 1,604 markers after thirteen iterations to 405 after
+ten (see `runs/top_routing.rst`): the north tile row placed so that the
+global router counts its link-edge pins outside the tiles, the SRAMs'
+constant pins sharing 528 tie cells instead of 4,064 scattered ones, and the
+global router told of the grid's via stacks over the macros.
 
 RTL freeze: the RTL in `rtl/` and the design files in `designs/` are frozen
 at commit 08d1bf0. No run since has called for an RTL change; the top's
@@ -47,15 +66,18 @@ remaining work is physical.
 | bench coverage, lines and branches | at least 90% | 100%, 100% | bench-2, 08d1bf0 |
 | mutants caught, top and tile | 85% of 30, 70% of 20 | 28/30 and 20/20, 29/30 and 19/20 | bench-2, 08d1bf0 |
 | top utilization at floorplan | 46% | 24.7%, see below | top-place-6, 4d2b06a |
-| top setup, func, slow, after the tree, placement parasitics | at least 0 | +0.164 ns | top-cts-3, e80197e |
-| top hold, func, fast, after the tree, placement parasitics | at least 0 | +0.021 ns | top-cts-3, e80197e |
-| top hold, fast, global-route parasitics, after repair | at least 0 | +0.061 ns | top-grt-4, e80197e |
-| top global route overflow | 0 | 806 | top-grt-4, e80197e |
-| top detailed route markers | 0 | 1,604 after 13 iterations, stopped | top-route-3, 1e1bab9 |
-| top setup and hold, both modes, extracted | at least 0 | not run | open |
-| compute-clock skew, flat | at most 0.7 ns | tile alone 0.31 ns; flat not measured | tile-so-3, 08d1bf0 |
-| static IR drop per rail, whole block | at most 3% | not measured | open |
-| link report, 64 links and bypass bus | all close, one register per tile | not run | open |
+| top global route overflow | 0 | 90 | top-grt-5, bf8914d |
+| top detailed route markers | 0 | 889 (405 before antenna repair) | top-route-5, d2ed9eb |
+| top setup, func, slow corner, extracted | at least 0 | -1.810 ns (49 endpoints) | top-so-2, 99ea6d5 |
+| top hold, func, fast corner, extracted | at least 0 | -0.080 ns (18 endpoints) | top-so-2, 99ea6d5 |
+| top setup and hold, shift | at least 0 | +23.8 ns, -0.080 ns | top-so-2, 99ea6d5 |
+| top DRC, LVS, antennas | clean | 59 markers, 13 shorts, 20 nets | top-so-2, 99ea6d5 |
+| top power at the bench workload | no limit | 342 mW, 249 mW of it in the SRAMs | top-so-2, 99ea6d5 |
+| static IR drop, worst rail, top and tile added | at most 3%, 1.5% for each level | 0.86% (10.3 mV) + 0.07% | top-so-2, 99ea6d5; tile-so-3 |
+| flat timing across the hierarchy, both modes | at least 0 | -1.810 ns setup, -0.080 ns hold | flat-timing on top-so-2, 99ea6d5 |
+| compute-clock skew, flat | at most 0.7 ns | 1.159 ns slow, 0.423 ns fast | clock-skew on top-so-2, 99ea6d5 |
+| link report, 64 links and bypass bus | all close, one register per tile | all close, one register per tile | link-report on top-so-2, 99ea6d5 |
+| scan chains, both levels | at most 450 flops, shift through every chain | top 58 chains of at most 365, tile 10, all shift | scan-shift, 99ea6d5 |
 
 The top's outline follows the specification's rule: the 46% utilization
 gives a die of 2,970 x 2,291 um, where only 15 of the 16 SRAMs fit along the
@@ -68,35 +90,38 @@ shows the numbers.
 
 `signoff/pending` lists every open check with its figure. The main ones:
 
-- The top's detailed route does not end clean. On the 260 um spine it stopped
-  at 3,261 markers after ten iterations (top-route-1); on the 400 um spine it
-  went from 21,049 to 2,362 markers in ten iterations (top-route-2) and to
-  1,604 after thirteen (top-route-3, stopped at the session's end in its
-  fourteenth), 788 of them Metal4 shorts and 798 Metal5 markers. A probe of
-  top-route-1's database put those inside the tiles, behind their link edges,
-  where global routing sends wires it cannot fit in front of the 300
-  link-edge pins of each tile. The Metal5 markers of that run were not located; in top-route-1's
-  probe 95% of them were against the supply's via stacks that join the
-  SRAMs' Metal4 to TopMetal1, whose pads the global router does not count. The
-  flow stops after 15 iterations and goes on with the markers left, but
-  top-route-3 did not reach that point, so the top has no GDS yet.
-- The top has no whole sign-off run of a routed layout, so its timing on
-  extracted parasitics, power, IR drop, DRC, LVS, gate-level simulation and
-  the levels check are not measured. Flat timing, the flat compute-clock
-  skew, the link report and the scan shift through the top's chains need
-  that run's netlist and parasitics and have not run on the routed top.
-- The top's SRAM clock pins are moved to buffers of their own after the
-  tree, 0.4 ns ahead of the mean register arrival at the slow corner; that
-  is measured only with placement parasitics.
+- The top's detailed route does not end clean: 889 markers after ten
+  iterations, one round of antenna repair (1,429 diodes) and ten more
+  (top-route-5). 553 are Metal4 wires of the top inside a tile, within 15 um
+  of its link edge, on the tile's own supply straps, where the router ends
+  wires that find no room in front of the 300 link-edge pins; 221 are Metal5
+  wires over an SRAM against the via stacks that join its supply bars to
+  TopMetal1. Without the antenna round the route stood at 405 markers
+  (top-route-4), so the repair's diodes, which make the router route every
+  net again, more than doubled them; repair on the global route instead
+  stopped in congestion (probe in `runs/top_routing.rst`).
+- Timing of the routed top: setup -1.810 ns at the slow corner on input
+  paths of port 2, whose hold buffers (on ig2_data[78], for one, three of
+  about 0.85 ns each) were put in by repair before routing; hold -0.080 ns
+  at the fast corner on 18 paths into port 0's first SRAM, and -0.039 ns at
+  the slow corner on 41 output paths of tile 1. 12 pins miss the slew and 12 the capacitance limit, and
+  the fabric clock's root buffer drives 16 sinks against the kit's fanout
+  limit of 8. These need an ECO on the routed database, which this flow does
+  not have yet.
+- The compute clock's arrivals spread 1.159 ns at the slow corner (the top's
+  registers alone 0.913 ns), against 0.7 ns, and the SRAM clock pins lead
+  the mean register arrival by 0.06 to 0.28 ns, not the planned 0.4 ns,
+  which the flow set with placement parasitics.
 - Antennas at the tiles' pins: the tile's abstract has no antenna values, so
-  nets into a tile can break the rule in the GDS while the checks pass. The
-  top inserts no diodes beside the tiles' inputs, and the kit's stricter deck
-  has not been run on a top GDS.
+  sign-off does not check the nets into a tile, and the top inserts no diodes
+  beside the tiles' inputs; the kit's stricter deck has not run on the top's
+  GDS.
 - The top's utilization is 24.7% against 46%, because the SRAMs do not fit
   the 46% outline.
 - Frame control and the compute side of the configuration unit moved into
-  the spine after the first placement, and the spine grew from 260 to
-  400 um; neither change has had a review of its own.
+  the spine after the first placement, the spine grew from 260 to 400 um and
+  the north row rose by 5.04 um; none of these changes has had a review of
+  its own.
 - Mutant survivors 8 and 29 at the top and 4 and 100 in the tile change no
   port that the specification defines, as side-by-side runs showed.
 - The specification's limits plan 34,000 cells for the tile and 28,000 for
@@ -121,8 +146,9 @@ front end, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in
 | `make swm_top-routed` | the top through routing to `build/swm_top/final.gds`, with the markers its route leaves |
 | `make handoff` | the tile's GDS, LEF, Liberty by corner, netlists, SPEF and SDC in `build/handoff/swm_tile`, and the top's GDS, LEF, netlists, SPEF and SDC in `build/handoff/swm_top` |
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks; takes hours |
-| `signoff run signoff/swm_tile.toml` | the tile's whole sign-off |
-| `make scan-shift-swm_tile`, `make xprop` | scan shift through every chain, four-state reset simulation |
+| `signoff run signoff/swm_tile.toml`, `signoff run signoff/swm_top.toml` | each level's whole sign-off (the top's takes about 25 minutes) |
+| `make scan-shift`, `make xprop` | scan shift through every chain of both levels, four-state reset simulation |
+| `make flat-timing clock-skew link-report` | flat timing, compute-clock skew and the link report over the top and its tiles, from the final netlists and sign-off's parasitics |
 
 `build/` holds every result and starts empty; make it a link to a folder
 outside the checkout if you want results kept. Stages are redone when the
