@@ -44,6 +44,7 @@ top-cts-4     top       clock tree       -1.880      -149.8  +0.098  n/a       n
 top-grt-5     top       global route     -2.019      -163.1  +0.017  90        n/a    815,996   bf8914d
 top-route-4   top       detailed route   n/a         n/a     n/a     319       n/a    815,996   bf8914d
 top-route-5   top       detailed route   n/a         n/a     n/a     889       n/a    n/a       d2ed9eb
+top-so-2      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   99ea6d5
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -68,6 +69,13 @@ router's markers when each was stopped: after ten iterations for the first
 two, after thirteen for top-route-3, which the session's end stopped. top-cts-3 and
 top-grt-4 are on the 400 um spine; top-grt-4's top-level route figures
 come from the stage's own report, after hold repair.
+top-cts-4 to top-route-5 are on the placement of commit bf8914d, with
+the north row 5.04 um higher and the SRAMs' ties shared; top-route-4 was
+stopped by antenna repair before it wrote a database, and the overflow
+column of top-route-4 and top-route-5 holds the router's markers at the
+stage's end. top-so-2 is the whole sign-off run of top-route-5's layout; its
+overflow column holds sign-off's count of the router's markers and its DRC
+column the kit's deck, and its record is ``top_signoff.rst``.
 tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not
@@ -80,6 +88,7 @@ Records
 - ``tile_scan_enable.rst``: the unbuffered scan enable found after placement
 - ``tile_clock_tree.rst``: the clock buffer choice
 - ``tile_signoff.rst``: the tile's whole sign-off runs, the second of which passes
+- ``top_signoff.rst``: the top's whole sign-off run of its routed layout and the own checks on it
 - ``bench_gated_clock_race.rst``: why every bench run first failed
 - ``bench_reset_phase.rst``: the egress frame start after a compute reset
 - ``top_placement.rst``: the top's outline, its reset and scan-enable trees and its congestion

@@ -1,0 +1,59 @@
+Top: whole sign-off run of the routed layout (top-so-2)
+=======================================================
+
+``signoff run signoff/swm_top.toml`` on the layout of top-route-5 (commit
+99ea6d5), both modes, 25 minutes on this machine. Its verdict was SIGNOFF FAIL. The checks marked FAIL below
+failed only because ``signoff/pending`` still held rows for them from before
+the top was routed (each said "nothing fails under the pending row: remove
+the row"); every one of their own items passed. Those rows are gone. The
+checks marked OPEN are the top's real misses, each with its row::
+
+    PASS  lock, design, size, bench, coverage, mutants, goals
+    FAIL  placement, grid, parasitics, equiv, crossings, corners, macros,
+          gatesim, clocks, exceptions, constrained, power, sdc, rtl, ir,
+          levels (stale pending rows only)
+    OPEN  structure    8 unread inputs: htrans[0], hburst, hprot
+    OPEN  antenna      20 nets, worst net17037 on Metal2 at a ratio of 1,090
+    OPEN  electrical   12 pins over the slew limit and 12 over the
+                       capacitance limit at the slow corner, the fabric
+                       clock's root buffer at a fanout of 16, two SRAM
+                       address pins over the slew limit at typ and fast
+    OPEN  slack        setup -1.810 ns (func, slow, 49 endpoints),
+                       hold -0.080 ns (fast, 18 endpoints),
+                       output hold -0.039 ns (slow, 41 endpoints)
+    OPEN  routing      163 shorts, 520 rule markers
+    OPEN  lvs          13 shorts
+    OPEN  drc          59 markers: M2.b 7, M3.b 1, M4.b 17, M5.b 16, M5.e 18
+    OPEN  record       no row in runs/signoff.csv
+
+Figures of the run (report.json)::
+
+    placed cells 41,301 (88,040 with the tiles), cell area 823,774 um2
+    wire length 5,716,152 um, 322,948 vias
+    setup slack, func: slow -1.810 ns, typ +0.662 ns, fast +1.977 ns
+    hold slack, func:  slow -0.039 ns, typ +0.022 ns, fast -0.080 ns
+    setup slack, shift: slow +23.818 ns
+    clock latency 4.322 ns (clk, slow), clock skew 0.901 ns, port skew 0.267 ns
+    power 342.1 mW at the bench workload, 248.7 mW of it in the SRAMs
+    static IR drop 0.857% (10.3 mV)
+
+The unread inputs are AHB-Lite attributes that the configuration port does
+not use; they are now listed under ``[[allow]]`` in the top's configuration,
+and a run of ``structure`` alone (``--only structure`` into its own folder)
+passed with them listed.
+
+The project's own checks on the same layout and sign-off's parasitics (make
+targets, 4 threads each)::
+
+    flat-timing   FAIL  func slow setup -1.810 ns (48 endpoints), hold -0.038 ns;
+                        func fast hold -0.080 ns (18); shift slow and fast hold as func
+    clock-skew    FAIL  slow: clk arrivals spread 1.159 ns (top 0.913, each tile 0.310,
+                        SRAMs 0.221); fast: 0.423 ns
+    link-report   PASS  every link closes setup and hold at both corners, and every
+                        bypass bit passes exactly one register in each tile of its row
+    scan-shift    PASS  top: 58 chains, 19,684 flops, the longest 365 flops
+    *-bad         PASS  each of the three timing checks fails on the damaged netlist
+
+The three bad-input tests were first started side by side and two of them
+failed because they build the same damaged netlist in one folder; run one
+after the other, all three passed.
