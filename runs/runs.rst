@@ -45,6 +45,7 @@ top-grt-5     top       global route     -2.019      -163.1  +0.017  90        n
 top-route-4   top       detailed route   n/a         n/a     n/a     319       n/a    815,996   bf8914d
 top-route-5   top       detailed route   n/a         n/a     n/a     889       n/a    n/a       d2ed9eb
 top-so-2      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   99ea6d5
+top-so-3      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   3d3750d
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -66,7 +67,7 @@ as the flow repairs; its worst paths are the tiles' scan_en pins, which are
 timed at 40 ns in shift mode. The functional figures are in
 ``top_routing.rst``. The overflow column of top-route-1 to top-route-3 holds the detailed
 router's markers when each was stopped: after ten iterations for the first
-two, after thirteen for top-route-3, which the session's end stopped. top-cts-3 and
+two, after thirteen for top-route-3, which was stopped in its fourteenth. top-cts-3 and
 top-grt-4 are on the 400 um spine; top-grt-4's top-level route figures
 come from the stage's own report, after hold repair.
 top-cts-4 to top-route-5 are on the placement of commit bf8914d, with
@@ -75,7 +76,10 @@ stopped by antenna repair before it wrote a database, and the overflow
 column of top-route-4 and top-route-5 holds the router's markers at the
 stage's end. top-so-2 is the whole sign-off run of top-route-5's layout; its
 overflow column holds sign-off's count of the router's markers and its DRC
-column the kit's deck, and its record is ``top_signoff.rst``.
+column the kit's deck, and its record is ``top_signoff.rst``. top-so-3 is the
+same layout run again with ``--record`` after the pending rows were brought
+up to date and the unread AHB-Lite attributes listed: 24 checks pass, six are
+open, and record failed only on its own pending row, which is now gone.
 tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not

@@ -138,8 +138,8 @@ Its markers by iteration (0 is the first)::
     Metal Spacing        1     15      0    247
     Short                0    788      0    551
 
-The last iterations took 6, 9 and 22 minutes. At the session's end
-iteration 13 was still running and the run was stopped, so the top has no
+The last iterations took 6, 9 and 22 minutes. Iteration 13 was still
+running when the run was stopped, so the top has no
 route.odb, GDS or sign-off run. Two causes are left to work on. The Metal4
 shorts are where top-route-1's probe put them, behind the tiles' link edges,
 and the north tiles' link-edge pins are counted inside the tiles by the

@@ -57,3 +57,19 @@ targets, 4 threads each)::
 The three bad-input tests were first started side by side and two of them
 failed because they build the same damaged netlist in one folder; run one
 after the other, all three passed.
+
+Second whole run with ``--record`` (top-so-3)
+---------------------------------------------
+
+The same layout, run again from commit 3d3750d (pending rows of the checks
+that passed removed, the AHB-Lite attributes listed) with ``--record``, 28
+minutes with ``-j 7``::
+
+    SIGNOFF FAIL swm_top (not signed off): 24 passed; failed: record;
+    open: routing, antenna, drc, lvs, slack, electrical;
+    not applicable: frozen, rebuilt, faults
+
+record failed only because ``signoff/pending`` still had its row ("nothing
+fails under the pending row swm_top:record: remove the row"); the run wrote
+18 figures of the top to ``runs/signoff.csv``, and the row is gone. Every
+open check gave the figures of top-so-2.

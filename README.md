@@ -12,8 +12,8 @@ middle stage and the AHB-Lite configuration port.
 
 ![The routed top, 3,197 x 2,465 um (run top-route-5, commit 99ea6d5)](runs/img/top_final.png)
 
-The routed top of run top-route-5 (commit 99ea6d5, the flow of commit
-d2ed9eb with the final stage's renaming of 1be3fff and 99ea6d5): the 16 SRAMs
+The routed top of run top-route-5 (commit 99ea6d5: the route of commit
+d2ed9eb, finished and streamed by the scripts of 1be3fff and 99ea6d5): the 16 SRAMs
 in six columns on the west side, the four tiles (the north row mirrored to
 face the spine) and the spine between the rows; Metal5, the only layer that
 the top routes over a macro, is the pink. `runs/img/top_placed.png` shows the
@@ -26,12 +26,15 @@ PASS (run tile-so-4, commit d9500ca). Its layout rebuilt with the committed
 scripts of commit 99ea6d5, from the clock tree on, is the same byte for byte
 (final.odb, final.v, final.def and GDS).
 
-The top is not signed off. It has a GDS from the committed scripts and a
-whole sign-off run of it in both modes (top-so-2, layout of top-route-5),
-whose verdict is SIGNOFF FAIL: routing, antenna, drc, lvs, slack and
-electrical miss, as `signoff/pending` lists with their figures, and the
-other checks, IR drop and power among them, pass. The remaining work is
-physical:
+The top is not signed off. It has a GDS from the committed scripts and two
+whole sign-off runs of it in both modes (top-so-2 and top-so-3, layout of
+top-route-5, commit 99ea6d5). In top-so-3, which wrote the top's figures to
+`runs/signoff.csv`, routing, antenna, drc, lvs, slack and electrical miss,
+as `signoff/pending` lists with their figures, and the other 24 checks, IR
+drop, power, equivalence, gate-level simulation and crossings among them,
+pass. Its verdict was SIGNOFF FAIL only on the pending row of the record
+check, which that run settled and which is gone; no whole run has been made
+since. The remaining work is physical:
 
 - The detailed route ends with 889 markers (553 of them Metal4 inside the
   tiles behind their link edges, 221 Metal5 against the SRAMs' via stacks),
@@ -42,7 +45,7 @@ physical:
 - The compute clock's arrivals spread 1.159 ns at the slow corner, against
   0.7 ns.
 
-This session's fixes took the top's global route overflow from 806 to 90 and
+The fixes of commits bf8914d and d2ed9eb took the top's global route overflow from 806 to 90 and
 its detailed route from 1,604 markers after thirteen iterations to 405 after
 ten (see `runs/top_routing.rst`): the north tile row placed so that the
 global router counts its link-edge pins outside the tiles, the SRAMs'
