@@ -73,3 +73,25 @@ record failed only because ``signoff/pending`` still had its row ("nothing
 fails under the pending row swm_top:record: remove the row"); the run wrote
 18 figures of the top to ``runs/signoff.csv``, and the row is gone. Every
 open check gave the figures of top-so-2.
+
+The worst setup path
+--------------------
+
+From sign-off's ``timing/func/slow_1p08V_125C/setup.rpt`` of top-so-3
+(excerpt; clock tree lines left out)::
+
+    7.4527 ^ ig2_data[89] (in)                    input delay 2.900 after the mean clock arrival
+    8.1997 ^ hold21127/X   (sg13g2_dlygate4sd3_1)  0.747
+    8.4776 ^ input4800/X   (sg13g2_buf_1)          0.278
+    9.4148 ^ hold21128/X   (sg13g2_dlygate4sd3_1)  0.937
+   10.6396 v _19684_/Y     (sg13g2_nand2_1)        1.225  141.7 fF, slew 1.320
+   11.8814 v hold21129/X   (sg13g2_dlygate4sd3_1)  1.242
+   12.4223 ^ _19685_/Y     (sg13g2_inv_1)          0.541  100.9 fF
+   12.4497 ^ g_feeder[2].u_feeder.input_data[89]$_DFF_PN0_/D
+   required 10.6393 (register clocked at 4.090 ns, 0.448 ns before the
+   launching reference), slack -1.8104
+
+Three hold buffers add 2.93 ns, and a nand2_1 and an inv_1 each drive a
+long wire (141.7 and 100.9 fF). The path needs fewer hold buffers, whose
+hold margin at the fast corner has not been read here, and stronger drivers
+or a repeater; both are work for an ECO on the routed database.
