@@ -58,9 +58,9 @@ handoff: swm_tile-routed swm_tile-views swm_top-routed
 	cp $(BUILD)/swm_top/final.gds $(BUILD)/swm_top/final.v $(BUILD)/swm_top/synth.v $(HANDOFF_TOP)/
 	cp constraints/swm_top_func.sdc constraints/swm_top_shift.sdc $(HANDOFF_TOP)/
 	env $(STAGE_ENV_swm_top) SPEF_FILE=$(HANDOFF_TOP)/swm_top.spef LEF_FILE=$(HANDOFF_TOP)/swm_top.lef \
-	  $(OPENROAD_RUN) flow/scripts/spef.tcl > $(BUILD)/swm_top/logs/spef.log
+	  $(call openroad_run,swm_top) flow/scripts/spef.tcl > $(BUILD)/swm_top/logs/spef.log
 	mkdir -p $(HANDOFF)
 	cp $(BUILD)/swm_tile/final.gds $(BUILD)/swm_tile/final.v $(BUILD)/swm_tile/synth.v $(HANDOFF)/
 	cp $(BUILD)/swm_tile/views/swm_tile.lef $(BUILD)/swm_tile/views/swm_tile_*.lib $(HANDOFF)/
 	cp constraints/swm_tile_func.sdc constraints/swm_tile_shift.sdc $(HANDOFF)/
-	env $(STAGE_ENV_swm_tile) SPEF_FILE=$(HANDOFF)/swm_tile.spef $(OPENROAD_RUN) flow/scripts/spef.tcl > $(BUILD)/swm_tile/logs/spef.log
+	env $(STAGE_ENV_swm_tile) SPEF_FILE=$(HANDOFF)/swm_tile.spef $(call openroad_run,swm_tile) flow/scripts/spef.tcl > $(BUILD)/swm_tile/logs/spef.log

@@ -1,7 +1,12 @@
 # Flow rules from synthesis to GDS, included by the project's Makefile
 
 BUILD ?= build
-FLOW_THREADS ?= 4
+# Thread count of each level's stages. The placer and routers give the same
+# result for the same count only, and every stage records its command line,
+# so a level rebuilt at another count is another layout. The signed-off tile
+# was built on 4 threads and the top on 8.
+FLOW_THREADS_swm_tile ?= 4
+FLOW_THREADS_swm_top ?= 8
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -10,7 +15,7 @@ SRAM = RM_IHPSG13_2P_256x32_c2_bm_bist
 # of its inputs or its command line differs from its last build. File dates
 # decide nothing, since a checkout or a copied build tree has no reliable ones.
 STAGE = flow/scripts/stage.sh
-OPENROAD_RUN = openroad -no_init -exit -threads $(FLOW_THREADS)
+openroad_run = openroad -no_init -exit -threads $(FLOW_THREADS_$(1))
 KIT_VIEWS = $(addprefix $(PLATFORM_DIR)/,lef/sg13g2_tech.lef lef/sg13g2_stdcell.lef setRC.tcl \
   lib/sg13g2_stdcell_slow_1p08V_125C.lib lib/sg13g2_stdcell_fast_1p32V_m40C.lib)
 
@@ -48,7 +53,7 @@ $(BUILD)/$(1)/synth.v: FORCE
 	@test -n "$$(RTL_$(1))" || { echo "designs/$(1).json names no RTL files"; exit 1; }
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/synth.log \
 	  $$(RTL_$(1)) flow/synth/$(1).mk flow/scripts/synth.sh flow/scripts/synth_cells.tcl -- \
-	  env THREADS=$(FLOW_THREADS) flow/scripts/synth.sh $(1) $(BUILD)/$(1) $$(SDC_$(1)) $(LIBS_$(1)) -- $$(RTL_$(1))
+	  env THREADS=$(FLOW_THREADS_$(1)) flow/scripts/synth.sh $(1) $(BUILD)/$(1) $$(SDC_$(1)) $(LIBS_$(1)) -- $$(RTL_$(1))
 endef
 
 $(eval $(call synthesis,swm_tile))
@@ -58,7 +63,7 @@ $(eval $(call synthesis,swm_top))
 define placement
 MACRO_VIEWS_$(1) = $$(MACRO_LEFS_$(1)) $$(MACRO_SLOW_LIBS_$(1)) $$(MACRO_FAST_LIBS_$(1))
 STAGE_ENV_$(1) = DESIGN_NAME=$(1) LEVEL_DIR=flow/$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$$(SDC_$(1)) \
-  THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+  THREADS=$(FLOW_THREADS_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) \
   $$(if $$(MACRO_LEFS_$(1)),MACRO_LEFS="$$(MACRO_LEFS_$(1))" MACRO_SLOW_LIBS="$$(MACRO_SLOW_LIBS_$(1))" \
   MACRO_FAST_LIBS="$$(MACRO_FAST_LIBS_$(1))")
 STAGE_TCL_$(1) = $$(SDC_$(1)) flow/scripts/common.tcl flow/scripts/libraries.tcl flow/$(1)/settings.tcl \
@@ -74,27 +79,27 @@ $(1)-placed: $(BUILD)/$(1)/detail_place.rpt $(BUILD)/$(1)/placed.png
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/synth.v $$(MACRO_VIEWS_$(1)) FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/floorplan.log $$< $$(STAGE_TCL_$(1)) \
 	  flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl $(wildcard flow/$(1)/macros.tcl) -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/floorplan.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/floorplan.tcl
 
 $(BUILD)/$(1)/pdn.odb: $(BUILD)/$(1)/floorplan.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/pdn.log $$< $$(STAGE_TCL_$(1)) \
 	  flow/scripts/pdn.tcl flow/$(1)/pdn.tcl -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/pdn.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/pdn.tcl
 
 $(BUILD)/$(1)/place.odb: $(BUILD)/$(1)/pdn.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/place.log $$< $$(STAGE_TCL_$(1)) \
 	  flow/scripts/place.tcl flow/scripts/scan_chains.tcl \
 	  $(wildcard flow/$(1)/guides.tcl flow/$(1)/buffer_trees.tcl) -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/place.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/place.tcl
 
 $(BUILD)/$(1)/detail_place.odb: $(BUILD)/$(1)/place.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/detail_place.log $$< $$(STAGE_TCL_$(1)) \
 	  flow/scripts/detail_place.tcl -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/detail_place.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/detail_place.tcl
 
 $(BUILD)/$(1)/detail_place.rpt: $(BUILD)/$(1)/detail_place.odb FORCE
 	@$(STAGE) $$@ $$@ $$< $$(STAGE_TCL_$(1)) flow/scripts/report_place.tcl $(wildcard flow/$(1)/report.tcl) -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/report_place.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/report_place.tcl
 	@grep -E "^(die|cells|setup|hold) " $$@
 
 $(BUILD)/$(1)/placed.png: $(BUILD)/$(1)/detail_place.odb FORCE
@@ -109,8 +114,7 @@ $(eval $(call placement,swm_top))
 # model a corner from the routed tile's extracted parasitics. The routed tile
 # is an input but not a prerequisite, so that the top never reroutes a signed-off
 # tile as a side effect: make swm_tile-routed brings it up to date. The views
-# are written at a fixed thread count, so that a build of either level at
-# another FLOW_THREADS reuses them.
+# are written at a fixed thread count of their own.
 .PHONY: swm_tile-views
 swm_tile-views: $(addprefix $(TILE_VIEWS)/,swm_tile.lef swm_tile_slow.lib swm_tile_typ.lib swm_tile_fast.lib)
 
@@ -139,22 +143,22 @@ $(1)-routed: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/detail_place.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/cts.log $$< $$(STAGE_TCL_$(1)) flow/scripts/cts.tcl \
 	  $(wildcard flow/$(1)/cts_post.tcl) -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/cts.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/cts.tcl
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/grt.log $$< $$(STAGE_TCL_$(1)) flow/scripts/grt.tcl \
 	  $(wildcard flow/$(1)/grt_settings.tcl) -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/grt.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/grt.tcl
 
 $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/grt.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/route.log $$< $$(STAGE_TCL_$(1)) flow/scripts/route.tcl \
 	  $(wildcard flow/$(1)/route_settings.tcl) -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/route.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/route.tcl
 
 # The database, DEF and netlist of the final stage are written together
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/final.log $$< $$(STAGE_TCL_$(1)) flow/scripts/final.tcl -- \
-	  env $$(STAGE_ENV_$(1)) $(OPENROAD_RUN) flow/scripts/final.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/final.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/gds.log $$< $(BUILD)/$(1)/final.def flow/scripts/stream.py \

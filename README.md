@@ -155,7 +155,10 @@ front end, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in
 
 `build/` holds every result and starts empty; make it a link to a folder
 outside the checkout if you want results kept. Stages are redone when the
-content of their inputs changes.
+content of their inputs changes. Each level's stages run on a fixed number of
+threads (4 for the tile, 8 for the top, `FLOW_THREADS_swm_tile` and
+`FLOW_THREADS_swm_top`), since the placer and routers repeat a layout only at
+the same count.
 
 ## Layout of the repository
 
