@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline fixed at RTL freeze: the tile's cells at 52% of its core
+# (746.40 x 892.08 um in the specification's floorplan section).
+[[goal]]
+figure = "die_area_um2"
+max = 667000

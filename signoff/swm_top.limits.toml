@@ -68,3 +68,10 @@ min = 32
 [[goal]]
 figure = "bench_latency_cycles"
 max = 22
+
+# Outline fixed at RTL freeze: the top's own cells at 46% of the core that the
+# tiles, the SRAMs and their halos leave, 1.3 times as wide as high
+# (2,968.80 x 2,290.68 um in the specification's floorplan section).
+[[goal]]
+figure = "die_area_um2"
+max = 6801000
