@@ -404,7 +404,7 @@ north      ``up_lane`` and ``down_lane`` (lane ``j`` near x = (j + 0.5)/8 of the
            ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =========  ==================================================================
 
-The spine is 400 um high (the first plan had about 260 um) and runs across both tile columns. It holds the
+The spine is 427.14 um high between the tile rows (the first plan had about 260 um) and runs across both tile columns. It holds the
 middle stage, the store bus pipeline, frame control and the compute side of the
 configuration unit, and only the AHB-Lite slave sits at the south edge, next to
 its pins. The first plan kept frame control and the whole configuration unit at
@@ -425,19 +425,31 @@ At 260 um the spine's cells stood at 67 % of its rows, and the detailed
 router could not clear the links' wiring in front of the tiles' link edges:
 after ten iterations 3,261 markers were left, most of them Metal4 shorts
 within 70 um behind the link edges, where global routing had sent wires that
-found no room in front of them (run top-route-1). At 400 um the spine's cells
-take about 44 % of its rows. The die does not grow, since its height is set
-by the three rows of SRAMs; the south strip under the tiles grows instead.
-The north row stands 5.04 um higher still (the spine is 405.72 um between the
-rows), so that its link edge lies 2.34 um inside one of the global router's
-7.2 um routing cells, as the south row's does (run top-grt-5).
+found no room in front of them (run top-route-1). The spine therefore takes
+all the height that the two tile rows leave. The south row stands on the
+40 um south strip, the north row against the core's top edge, since no tile
+pin faces north there. Each row is then moved by whole rows until its link
+edge lies 2 to 3 um inside one of the global router's 7.2 um routing cells
+that lies mostly outside the tile, so that the router counts the link pins in
+front of the tile and not inside it (run top-grt-5). That gives the rows at
+y = 60.48 um and 1,379.70 um and a spine of 427.14 um, whose cells take about
+41 % of its rows.
 
-The SRAMs stand mostly R90 in columns, with their pins facing east, and each
-column has a 40 um logic channel on its pin side for the write, bypass and
-capture registers. Where three R90 rows do not fit the height, the remaining
-macros lie R0 in a stack with their pins facing a channel. A port's four SRAMs
-lie together on the side of its tile's row. A strip about 40 um wide along the
-west edge holds the port buffers and the input registers.
+The SRAMs stand R90 in six columns of three, in back-to-back pairs. The west
+macro of a pair is placed MXR90 with its pins facing west and the east one R90
+with its pins facing east, and the two share a 10 um gap behind them where
+there are no pins. Each pin side therefore faces a logic channel of 125.76 um,
+and every channel takes the pins of at most two columns. The first channel
+lies along the west edge and also holds the port buffers and the input
+registers, and the last one lies in front of the west tiles and holds the
+drivers of their ingress lanes. The rows stand flush with the core's bottom
+and top edges and in the middle, 83.53 um apart. Each macro keeps 30 um clear
+of cells on its pin side and 20 um at its ends. A port's four SRAMs lie
+together on the side of its tile's row: port 0 in the south and middle rows of
+the first pair, port 1 in the south row of the other two pairs, port 2 in the
+north row of the first two pairs and port 3 in the middle and north rows of the
+last pair. The middle places of the second pair stay empty, and the feeders'
+logic fills that space.
 
 Tiles route on Metal1 to Metal4 and have their supply pins on their Metal4
 straps. The top routes on Metal1 to Metal5 and keeps TopMetal1 and TopMetal2 for
@@ -542,18 +554,32 @@ symbol                  quantity                            after synthesis
 :math:`n`               SRAM places                         15 of 16
 ======================  ==================================  ===============================
 
-The 46 % outline still falls one SRAM short. Three R90 rows fit its height
-(2,275.6 um of core against 2,268.5 um needed), but its west region of
-1,315.6 um holds five columns of 257.28 um with 29.2 um to spare. The smallest
-outline of 1.3 : 1 that holds all 16 is 3,197.28 x 2,464.56 um (7.880 mm\ :sup:`2`,
-15.9 % more area), with six columns of three R90 rows. We use it. With the
-400 um spine the tile rows no longer fit the 46 % outline's height either
-(2,275.6 um of core against 2,284 um for two tile rows, their halos, the
-south strips and the spine); the same smallest outline holds them. The top's
-utilization is then 25.5 % over the core left after the tiles, the SRAMs and
-their halos, against the 46 % that the outline was computed for, and this
-stays open. Narrower SRAM halos do not close the gap: at 10 um the same
-arrangement reaches 38.5 %.
+The first arrangement fell one SRAM short of this outline. It gave every
+column its own 40 um channel and a 40 um halo on each side, 257.28 um in all,
+and the west region of 1,315.6 um held five such columns. It also kept a
+40 um strip north of the north row, so the tile rows with the 400 um spine
+missed the height by 8.4 um. The back-to-back pairs take 6 x 136.97 um of
+macros, three 10.08 um gaps and four channels of 125.76 um, 1,355.6 um in
+all, which is the whole width west of the tiles' halo. The outline of
+2,968.80 x 2,290.68 um is therefore used as computed, and it is now one of
+the specification's limits.
+
+======================  ==================================  ===============================
+symbol                  quantity                            on the outline
+======================  ==================================  ===============================
+:math:`W \times H`      die                                 2,968.80 x 2,290.68 um
+:math:`W_W`             west of the tiles' halo             1,355.60 um
+:math:`c_S`             channel on a pair's pin side        125.76 um
+gap                     behind a pair                       10.08 um
+row gap                 between SRAM rows                   83.53 um
+:math:`H_M`             spine between the tile rows         427.14 um
+:math:`n`               SRAM places                         18 for 16
+======================  ==================================  ===============================
+
+Counted as the calculation counts it, with a 40 um halo round every SRAM, the
+top's utilization on this outline is 48.4 % of the core. The keep-outs that
+the floorplan actually places are narrower, so the area left for cells is
+larger and the placed utilization is lower. The floorplan check reports both.
 
 Power grid
 ----------

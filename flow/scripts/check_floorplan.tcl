@@ -235,7 +235,7 @@ if {$design eq "swm_top"} {
       if {[[$inst getMaster] getName] eq "swm_tile"} continue
       set name [$inst getName]
       dict incr orients [$inst getOrient]
-      if {[$inst getOrient] ni {R90 R0 MX}} {
+      if {[$inst getOrient] ni {R90 MXR90 R0 MX}} {
         lappend wrong "$name [$inst getOrient]"
       }
       lassign [corners [$inst getBBox]] x1 y1 x2 y2

@@ -1,6 +1,21 @@
 # Clock tree stage: tree, constraints on the built tree, repair at both corners
 source [file dirname [info script]]/common.tcl
 
+# The flow leaves scan_en free, so that hold repair sees the shift paths. A
+# level may hold it low for setup repair, as func mode does, because the
+# scan enable is not timed at the functional period in any mode.
+proc hold_scan_enable {} {
+  if {[info exists ::setup_scan_enable_held] && $::setup_scan_enable_held} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+proc free_scan_enable {} {
+  if {[info exists ::setup_scan_enable_held] && $::setup_scan_enable_held} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 open_stage $out_dir/detail_place.odb
 estimate_parasitics -placement
 
@@ -32,7 +47,9 @@ report_clock_skew -setup
 stage_summary "tree"
 
 # Setup and hold at both corners
+hold_scan_enable
 repair_timing -setup -setup_margin $setup_margin -verbose
+free_scan_enable
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
 detailed_placement

@@ -1,6 +1,21 @@
 # Global routing stage: routes, antenna diodes, repair on routed parasitics if needed
 source [file dirname [info script]]/common.tcl
 
+# The flow leaves scan_en free, so that hold repair sees the shift paths. A
+# level may hold it low for setup repair, as func mode does, because the
+# scan enable is not timed at the functional period in any mode.
+proc hold_scan_enable {} {
+  if {[info exists ::setup_scan_enable_held] && $::setup_scan_enable_held} {
+    set_case_analysis 0 [get_ports scan_en]
+  }
+}
+
+proc free_scan_enable {} {
+  if {[info exists ::setup_scan_enable_held] && $::setup_scan_enable_held} {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
 set ::clock_tree_built 1
 open_stage $out_dir/cts.odb
 set_propagated_clock [all_clocks]
@@ -36,9 +51,14 @@ if {$grt_repair_antennas} {
 # Repair only where the routed parasitics break timing
 if {$grt_repair_timing} {
   estimate_parasitics -global_routing
-  if {[sta::worst_slack_cmd max] < 0 || [sta::worst_slack_cmd min] < 0} {
+  hold_scan_enable
+  set setup_slack [sta::worst_slack_cmd max]
+  free_scan_enable
+  if {$setup_slack < 0 || [sta::worst_slack_cmd min] < 0} {
     repair_design
+    hold_scan_enable
     repair_timing -setup -setup_margin $setup_margin -verbose
+    free_scan_enable
     repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
     global_route -start_incremental
     detailed_placement

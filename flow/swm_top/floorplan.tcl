@@ -1,4 +1,4 @@
-# Top outline from the top's own cell area, the tile and SRAM footprints and the 1.3 : 1 aspect
+# Top outline, tile rows and SRAM columns
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -19,137 +19,91 @@ set site_width 0.48
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 
-# Channels and strips
-set sram_channel 40.0
-set west_strip 40.0
-set tile_channel [expr {floor(40.0 / $site_width) * $site_width}]
-# The plan's spine is about 260 um high. At that height the spine's cells
-# stood at 67% of its rows, and the detailed router could not clear the
-# links' wiring in front of the tiles' link edges (run top-route-1: 3,261
-# markers after ten iterations, most of them Metal4 in the 70 um behind the
-# link edges). At 400 um they take about 44%.
-set spine_height [expr {round(400.0 / $row_height) * $row_height}]
+# Strips along the edges
+# The south strip holds the AHB slave and the port buffers of the south edge,
+# and the east strip the output port buffers; at 45 um its rows always reach
+# a pair of the top's TopMetal1 straps. No pins sit on the north edge, so the
+# north row stands against the core's top edge with its halo.
 set south_strip 40.0
-
-# The east strip holds the output port buffers. At 45 um its rows always
-# reach a pair of the top's TopMetal1 straps.
 set east_strip 45.0
+set tile_channel [expr {floor(40.0 / $site_width) * $site_width}]
 
-# An R90 column: halo, macro, halo and the logic channel on the pin side, in whole sites
-set column_pitch [expr {ceil(($sram_height + 2 * $sram_halo + $sram_channel) / $site_width) * $site_width}]
-
-# Outline at the top's utilization
+# The plan's calculation, with 40 um halos round every SRAM
 set tile_footprint [expr {($tile_width + 2 * $tile_halo) * ($tile_height + 2 * $tile_halo)}]
 set sram_footprint [expr {($sram_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
-set die_area [expr {$own_area / $utilization + $tile_count * $tile_footprint + $sram_count * $sram_footprint}]
-set die_width [expr {sqrt($aspect * $die_area)}]
-set die_height [expr {$die_width / $aspect}]
-
+set plan_area [expr {$own_area / $utilization + $tile_count * $tile_footprint + $sram_count * $sram_footprint}]
 puts "Outline calculation"
 puts [format "  top's own cells A_P          %10.0f um2 (scan netlist)" $own_area]
 puts [format "  A_P / %.2f                   %10.0f um2" $utilization [expr {$own_area / $utilization}]]
 puts [format "  tile %.2f x %.2f, halo %.0f  %d x %8.0f um2" $tile_width $tile_height $tile_halo $tile_count $tile_footprint]
 puts [format "  SRAM %.2f x %.2f, halo %.0f  %d x %8.0f um2" $sram_width $sram_height $sram_halo $sram_count $sram_footprint]
-puts [format "  die area                     %10.0f um2 = %.3f mm2" $die_area [expr {$die_area / 1e6}]]
-puts [format "  die at %.1f : 1               %.1f x %.1f um" $aspect $die_width $die_height]
+puts [format "  die area                     %10.0f um2 = %.3f mm2" $plan_area [expr {$plan_area / 1e6}]]
+puts [format "  fixed outline                %.2f x %.2f um = %.3f mm2" $die_width $die_height \
+  [expr {$die_width * $die_height / 1e6}]]
 
-# Die snapped to whole sites and an even number of rows
-proc snap_die {width} {
-  global aspect margin_x margin_y site_width row_height
-  set sites [expr {int(ceil(($width - 2 * $margin_x) / $site_width))}]
-  set rows [expr {2 * int(ceil(($width / $aspect - 2 * $margin_y) / $row_height / 2))}]
-  return [list [expr {$sites * $site_width + 2 * $margin_x}] [expr {$rows * $row_height + 2 * $margin_y}]]
+# Tile rows
+# The router counts a pin in the 7.2 um routing cell that holds its centre.
+# Each row's link edge must lie 2 to 3 um into a cell that lies mostly
+# outside the tile, or the link pins are counted inside the tile, where its
+# obstructions leave no room (run top-grt-4). The south row takes the first
+# row at or above the south strip whose top edge does so, the north row the
+# last one below the core's top edge whose bottom edge does so.
+set gcell 7.2
+set core_top [expr {$die_height - $margin_y}]
+set south_y [expr {$margin_y + ceil(($south_strip + $tile_halo) / $row_height) * $row_height}]
+while {fmod($south_y + $tile_height, $gcell) < 2.0 || fmod($south_y + $tile_height, $gcell) > 3.0} {
+  set south_y [expr {$south_y + $row_height}]
 }
-
-# Tile columns from the east edge, so that the SRAM region takes what is left
-proc tile_x {die_width} {
-  global margin_x east_strip tile_halo tile_width tile_channel site_width
-  set east [expr {$die_width - $margin_x - $east_strip - $tile_halo - $tile_width}]
-  set east [expr {floor(($east - $margin_x) / $site_width) * $site_width + $margin_x}]
-  return [list [expr {$east - $tile_channel - $tile_width}] $east]
+set north_y [expr {$margin_y + floor(($core_top - $tile_halo - $tile_height - $margin_y) / $row_height) * $row_height}]
+while {fmod($north_y, $gcell) < $gcell - 3.0 || fmod($north_y, $gcell) > $gcell - 2.0} {
+  set north_y [expr {$north_y - $row_height}]
 }
+set spine_bottom [expr {$south_y + $tile_height}]
+set spine_top $north_y
+set spine_height [expr {$spine_top - $spine_bottom}]
 
-# SRAM places, each {x y orientation} of the placed box's lower left corner.
-# R90 columns, pins east, with their logic channel on the pin side. Where
-# fewer than three R90 rows fit, pairs of R0 and MX macros facing a shared
-# channel are stacked in the band left between the rows.
-proc sram_places {die_width die_height} {
-  global margin_x margin_y row_height site_width west_strip tile_halo
-  global sram_width sram_height sram_halo sram_channel column_pitch
-  set region_east [expr {[lindex [tile_x $die_width] 0] - $tile_halo}]
-  set west [expr {$margin_x + $west_strip}]
-  set bottom $margin_y
-  set top [expr {$die_height - $margin_y}]
+# Tile columns from the east edge
+set east_tile_x [expr {$die_width - $margin_x - $east_strip - $tile_halo - $tile_width}]
+set east_tile_x [expr {floor(($east_tile_x - $margin_x) / $site_width) * $site_width + $margin_x}]
+set west_tile_x [expr {$east_tile_x - $tile_channel - $tile_width}]
 
-  set columns [expr {max(0, int(floor(($region_east - $west) / $column_pitch)))}]
-  set rows [expr {int(floor(($top - $bottom + 2 * $sram_halo) / ($sram_width + 2 * $sram_halo)))}]
-  set row_y {}
+# SRAM places, each {x y orientation} of the placed box's lower left corner
+# Columns in back-to-back pairs: the west one of a pair MXR90 with its pins
+# facing west, the east one R90 with its pins facing east. The channels
+# between the pairs, the west strip and the room in front of the west tiles
+# share the width that is left equally. Three rows of macros stand flush with
+# the core's bottom and top edges and in the middle.
+set region_west $margin_x
+set region_east [expr {$west_tile_x - $tile_halo}]
+set columns 6
+set pairs [expr {$columns / 2}]
+set column_width $sram_height
+set sram_channel [expr {($region_east - $region_west - $columns * $column_width - $pairs * $sram_back_gap) / ($pairs + 1)}]
+set sram_channel [expr {floor($sram_channel / $site_width) * $site_width}]
+set rows 3
+set core_height [expr {$die_height - 2 * $margin_y}]
+set row_gap [expr {($core_height - $rows * $sram_width) / ($rows - 1)}]
+if {$sram_channel < 2 * $sram_pin_halo + 40.0 || $row_gap < 2 * $sram_end_halo} {
+  error [format "SRAMs do not fit the outline: channels %.2f um, gaps between rows %.2f um" $sram_channel $row_gap]
+}
+set places {}
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set west [expr {$region_west + ($pair + 1) * $sram_channel + $pair * (2 * $column_width + $sram_back_gap)}]
+  set west [expr {$margin_x + round(($west - $margin_x) / $site_width) * $site_width}]
+  set east [expr {$west + ceil(($column_width + $sram_back_gap) / $site_width) * $site_width}]
   for {set row 0} {$row < $rows} {incr row} {
-    set y [expr {$rows == 1 ? $bottom : $bottom + $row * ($top - $sram_width - $bottom) / ($rows - 1)}]
-    lappend row_y [expr {floor(($y - $bottom) / $row_height) * $row_height + $bottom}]
+    set y [expr {$margin_y + $row * ($sram_width + $row_gap)}]
+    set y [expr {$row == $rows - 1 ? $core_top - $sram_width : $y}]
+    set y [expr {round($y * 200) / 200.0}]
+    lappend places [list $west $y MXR90] [list $east $y R90]
   }
-
-  set places {}
-  for {set column 0} {$column < $columns} {incr column} {
-    set x [expr {$west + $sram_halo + $column * $column_pitch}]
-    foreach y $row_y {
-      lappend places [list $x $y R90]
-    }
-  }
-
-  if {$rows < 3} {
-    set band_bottom [expr {$bottom + $sram_width + $sram_halo}]
-    set band_top [expr {$rows == 2 ? $top - $sram_width - $sram_halo : $top}]
-    for {set x [expr {$west + $sram_halo}]} {$x + $sram_width + $sram_halo <= $region_east} \
-        {set x [expr {$x + ceil(($sram_width + 2 * $sram_halo) / $site_width) * $site_width}]} {
-      set y [expr {$band_bottom + $sram_halo}]
-      while {$y + $sram_height + $sram_halo + $sram_channel <= $band_top} {
-        lappend places [list $x $y MX]
-        set y [expr {$y + $sram_height + 2 * $sram_halo + $sram_channel}]
-        if {$y + $sram_height + $sram_halo > $band_top} break
-        lappend places [list $x $y R0]
-        set y [expr {$y + $sram_height + 2 * $sram_halo}]
-      }
-    }
-  }
-  return $places
 }
-
-# The tile rows and the spine must fit the height too
-proc tiles_fit {die_height} {
-  global margin_y tile_height tile_halo spine_height south_strip
-  return [expr {$die_height - 2 * $margin_y >= 2 * ($tile_height + $tile_halo + $south_strip) + $spine_height}]
-}
-
-lassign [snap_die $die_width] die_width die_height
-set places [sram_places $die_width $die_height]
-puts [format "  snapped die                  %.2f x %.2f um, %d SRAM places for %d SRAMs, tile rows %s" \
-  $die_width $die_height [llength $places] $sram_count [expr {[tiles_fit $die_height] ? "fit" : "do not fit"}]]
-
-# Smallest outline at 1.3 : 1 that holds every SRAM
-if {[llength $places] < $sram_count || ![tiles_fit $die_height]} {
-  set short [expr {$sram_count - [llength $places]}]
-  set region [expr {[lindex [tile_x $die_width] 0] - $tile_halo - $margin_x - $west_strip}]
-  set three_rows [expr {3 * $sram_width + 4 * $sram_halo}]
-  puts "Shortfall at the utilization outline"
-  puts [format "  %d of %d SRAMs have no place" $short $sram_count]
-  puts [format "  west region %.1f um wide holds %d R90 columns of %.2f um (%.1f um left)" \
-    $region [expr {int($region / $column_pitch)}] $column_pitch \
-    [expr {$region - int($region / $column_pitch) * $column_pitch}]]
-  puts [format "  core height %.1f um against %.1f um for three R90 rows" \
-    [expr {$die_height - 2 * $margin_y}] $three_rows]
-  set fit_width $die_width
-  while {1} {
-    set fit_width [expr {$fit_width + $site_width}]
-    lassign [snap_die $fit_width] width height
-    set places [sram_places $width $height]
-    if {[llength $places] >= $sram_count && [tiles_fit $height]} break
-  }
-  puts [format "  smallest outline that fits: %.2f x %.2f um (%.3f mm2, +%.1f%%), %d SRAM places" \
-    $width $height [expr {$width * $height / 1e6}] \
-    [expr {100 * ($width * $height / ($die_width * $die_height) - 1)}] [llength $places]]
-  set die_width $width
-  set die_height $height
+puts [format "Arrangement: %d SRAM places for %d SRAMs in %d back-to-back pairs, channels %.2f um, gaps between rows %.2f um" \
+  [llength $places] $sram_count $pairs $sram_channel $row_gap]
+puts [format "  tile rows at %.2f and %.2f um, spine %.2f um high, tile columns at %.2f and %.2f um" \
+  $south_y $north_y $spine_height $west_tile_x $east_tile_x]
+if {[llength $places] < $sram_count} {
+  error "[llength $places] SRAM places for $sram_count SRAMs"
 }
 
 initialize_floorplan -site CoreSite \
@@ -161,8 +115,9 @@ make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
 
 source $level_dir/macros.tcl
 
-# Top utilization over the core that the tiles, SRAMs and halos leave
+# Top utilization over the core that the tiles, SRAMs and halos leave, with
+# the plan's halos and with the keep-outs that the floorplan places
 set free_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) \
   - $tile_count * $tile_footprint - $sram_count * $sram_footprint}]
-puts [format "Top outline: die %.2f x %.2f um, own cells %.0f um2 over %.0f um2 left by tiles, SRAMs and halos: %.1f%%" \
+puts [format "Top outline: die %.2f x %.2f um, own cells %.0f um2 over %.0f um2 left by tiles, SRAMs and the plan's halos: %.1f%%" \
   $die_width $die_height $own_area $free_area [expr {100 * $own_area / $free_area}]]

@@ -157,7 +157,7 @@ puts "AHB slave: $count registers under the south row"
 # beside the read pin of their bit. Left free, the placer pulls them towards
 # the tile that they feed. The input registers stand in the west strip beside
 # their port pins. The frame start register keeps the feeder's output name.
-set channel_offset [expr {round(($sram_halo + 2.0) * $dbu)}]
+set channel_offset [expr {round(($sram_pin_halo + 2.0) * $dbu)}]
 foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
   regexp {g_feeder\[(\d+)\].*g_sram\[(\d+)\]} [get_full_name $cell] -> port index
   set sram [sta::sta_to_db_inst $cell]
@@ -172,10 +172,11 @@ foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
       set height [[$inst getMaster] getHeight]
       switch [$sram getOrient] {
         R90 { hold_at $inst [expr {[$sram_box xMax] + $channel_offset + $step}] [$pin yMin] }
+        MXR90 { hold_at $inst [expr {[$sram_box xMin] - $channel_offset - $width - $step}] [$pin yMin] }
         R0  { hold_at $inst [$pin xMin] [expr {[$sram_box yMin] - $channel_offset - $height - $step}] }
         MX  { hold_at $inst [$pin xMin] [expr {[$sram_box yMax] + $channel_offset + $step}] }
       }
-      set step [expr {[$sram getOrient] eq "R90" ? $width : $height}]
+      set step [expr {[$sram getOrient] in {R90 MXR90} ? $width : $height}]
     }
   }
 }

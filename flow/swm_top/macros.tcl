@@ -6,17 +6,18 @@ proc place_fixed {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
-# Halo blockage, its edges moved out to whole sites and rows
-proc keep_out {inst halo} {
+# Keep-out round a macro, {west south east north} in um, its edges moved out
+# to whole sites and rows
+proc keep_out {inst halos} {
+  lassign [lmap halo $halos {expr {round($halo * $::dbu)}}] west south east north
   set box [$inst getBBox]
   set core [$::block getCoreArea]
-  set margin [expr {round($halo * $::dbu)}]
   set site [expr {round($::site_width * $::dbu)}]
   set row [expr {round($::row_height * $::dbu)}]
-  set x1 [expr {max([$box xMin] - $margin, [$core xMin])}]
-  set y1 [expr {max([$box yMin] - $margin, [$core yMin])}]
-  set x2 [expr {min([$box xMax] + $margin, [$core xMax])}]
-  set y2 [expr {min([$box yMax] + $margin, [$core yMax])}]
+  set x1 [expr {max([$box xMin] - $west, [$core xMin])}]
+  set y1 [expr {max([$box yMin] - $south, [$core yMin])}]
+  set x2 [expr {min([$box xMax] + $east, [$core xMax])}]
+  set y2 [expr {min([$box yMax] + $north, [$core yMax])}]
   set x1 [expr {[$core xMin] + ($x1 - [$core xMin]) / $site * $site}]
   set y1 [expr {[$core yMin] + ($y1 - [$core yMin]) / $row * $row}]
   set x2 [expr {min([$core xMin] + ($x2 - [$core xMin] + $site - 1) / $site * $site, [$core xMax])}]
@@ -24,26 +25,6 @@ proc keep_out {inst halo} {
   odb::dbBlockage_create $::block $x1 $y1 $x2 $y2
 }
 
-# Spine across both tile columns, centred on the die's height
-set spine_bottom [expr {$margin_y + round(($die_height / 2 - $spine_height / 2 - $margin_y) / $row_height) * $row_height}]
-set spine_top [expr {$spine_bottom + $spine_height}]
-
-# North row's link edge against the global router's cells
-# The global router counts a pin in the 7.2 um routing cell that holds the
-# pin's centre. The south row's link edge lies 2.34 um above a cell boundary,
-# so its 1 um pins sit in a cell that is mostly outside the tile. At the
-# spine's top the north row's link edge lay 0.18 um below a boundary, its
-# pins were counted in the cells inside the tile, where the tile's
-# obstructions leave no room, and every net to them overflowed one edge
-# there (338 of 377 overflowing edges, run top-grt-4). The north row is
-# raised to the first place whose link edge lies as far below a boundary as
-# the south row's lies above one.
-set gcell 7.2
-set south_cover [expr {fmod($spine_bottom, $gcell)}]
-set north_y [expr {ceil(($spine_top + $south_cover) / $gcell) * $gcell - $south_cover}]
-puts [format "North row at %.2f um, %.2f um above the spine's top; link edges %.2f um into their routing cells" \
-  $north_y [expr {$north_y - $spine_top}] $south_cover]
-lassign [tile_x $die_width] west_tile_x east_tile_x
 set spine_west $west_tile_x
 set spine_east [expr {$east_tile_x + $tile_width}]
 
@@ -54,11 +35,11 @@ foreach cell [get_cells -filter "ref_name == swm_tile"] {
   regexp {(\d+)$} [$inst getName] -> tile
   set x [expr {$tile % 2 ? $east_tile_x : $west_tile_x}]
   if {$tile / 2 == 0} {
-    place_fixed $inst $x [expr {$spine_bottom - $tile_height}] R0
+    place_fixed $inst $x $south_y R0
   } else {
     place_fixed $inst $x $north_y MX
   }
-  keep_out $inst $tile_halo
+  keep_out $inst [lrepeat 4 $tile_halo]
   puts [format "Tile %-8s %-2s at (%.2f, %.2f)" [$inst getName] [$inst getOrient] \
     [expr {[[$inst getBBox] xMin] / double($dbu)}] [expr {[[$inst getBBox] yMin] / double($dbu)}]]
 }
@@ -86,7 +67,12 @@ foreach port $ports {
     lassign $place x y orient
     set inst [dict get $port_srams $port $index]
     place_fixed $inst $x $y $orient
-    keep_out $inst $sram_halo
+    # The back gap is kept clear whole, so it takes no cells
+    if {$orient eq "R90"} {
+      keep_out $inst [list $sram_back_gap $sram_end_halo $sram_pin_halo $sram_end_halo]
+    } else {
+      keep_out $inst [list $sram_pin_halo $sram_end_halo $sram_back_gap $sram_end_halo]
+    }
     puts [format "SRAM port %d index %d %-4s at (%.2f, %.2f)  %s" $port $index $orient $x $y [$inst getName]]
     incr index
   }
@@ -98,7 +84,7 @@ foreach port $ports {
 # well. The compute clock and the wires across the tiles need no cells there.
 cut_rows -halo_width_x $tile_halo -halo_width_y $tile_halo -row_min_width 40
 foreach row {0 1} {
-  set y [expr {$row == 0 ? $spine_bottom - $tile_height : $north_y}]
+  set y [expr {$row == 0 ? $south_y : $north_y}]
   odb::dbBlockage_create $block [expr {round(($west_tile_x + $tile_width) * $dbu)}] [expr {round($y * $dbu)}] \
     [expr {round($east_tile_x * $dbu)}] [expr {round(($y + $tile_height) * $dbu)}]
 }
@@ -113,7 +99,7 @@ foreach row {0 1} {
 # placement left inside.
 set mouth_west [expr {$west_tile_x + $tile_width - 250.0}]
 set mouth_east [expr {$east_tile_x + 150.0}]
-set strip_top [expr {$spine_bottom - $tile_height - $tile_halo}]
+set strip_top [expr {$south_y - $tile_halo}]
 foreach {x1 x2} [list [expr {$west_tile_x + 30.0}] $mouth_west $mouth_east [expr {$mouth_east + 460.0}]] {
   odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($margin_y * $dbu)}] \
     [expr {round($x2 * $dbu)}] [expr {round($strip_top * $dbu)}]
@@ -182,7 +168,7 @@ foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
       set gaps [list [expr {$centre_x - [$box xMin]}] [expr {[$box xMax] - $centre_x}] \
         [expr {$centre_y - [$box yMin]}] [expr {[$box yMax] - $centre_y}]]
       set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
-      set reach [expr {round(($sram_halo + 1.0) * $dbu)}]
+      set reach [expr {round(($sram_pin_halo + 1.0) * $dbu)}]
       set inst [$keep getInst]
       set width [[$inst getMaster] getWidth]
       set height [[$inst getMaster] getHeight]

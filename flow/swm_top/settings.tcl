@@ -1,16 +1,24 @@
 # Top settings by stage
 
 # Floorplan
-# The outline is sized for the top's own cells at 46% of the core that the
-# tiles, the SRAMs and their halos leave, at 1.3 times as wide as high, and
-# grows at that ratio where the SRAMs do not fit.
+# The outline was fixed at RTL freeze from the top's own cells at 46% of the
+# core that the tiles, the SRAMs and their halos leave, at 1.3 : 1, and is
+# now one of the specification's limits. The floorplan prints that
+# calculation again and stops where the arrangement does not fit the outline.
 set utilization 0.46
 set aspect 1.3
+set die_width 2968.80
+set die_height 2290.68
 
-# Global routing failed with stacked SRAMs 40 um apart and passed at 80 um, so
-# every SRAM keeps 40 um of halo on each side. A tile keeps 10 um, enough for
-# pin access and the top's buffers beside its edge pins.
+# The SRAM columns stand in back-to-back pairs, so that two columns share a
+# 10 um gap behind them where no pins are, and every pin side faces a logic
+# channel of about 126 um. Each channel takes the pins of at most two columns.
+# A macro keeps 30 um clear on its pin side for pin access and 20 um at its
+# ends. The outline calculation counts the plan's 40 um all round.
 set sram_halo 40.0
+set sram_pin_halo 30.0
+set sram_end_halo 20.0
+set sram_back_gap 10.08
 set tile_halo 10.0
 
 # Routing
@@ -51,8 +59,12 @@ set cts_tree_buffer sg13g2_buf_8
 set cts_root_buffer sg13g2_buf_8
 
 # Timing repair
+# Setup is repaired with scan_en held low, as in func mode. Left free, the
+# enable's fanout to every flop was timed at the functional period and led the
+# repair list at -1.88 ns (run top-grt-5), a path that no mode times.
 set setup_margin 0.2
 set hold_margin 0.1
+set setup_scan_enable_held 1
 
 # Global routing
 # Metal2 is left mostly to pin access. Metal3 carries the cells' horizontal
