@@ -80,44 +80,52 @@ if {[llength [lsearch -all -inline -regexp $orients {^(R0|MX|R180|MY)$}]]} {
 
 pdngen
 
-# Via stacks over the SRAMs only near their ends
+# Via stacks over the SRAMs
 # Each stack from an SRAM's Metal4 bars to TopMetal1 leaves a Metal5 pad, one
 # every 17.68 um along both TopMetal1 pairs, and the top's wires that cross an
 # SRAM have Metal5 alone. In run top-route-5, 221 markers were such wires
-# against those pads. The stacks within 60 um of a macro's ends stay, so the
-# middle 580 um of every SRAM is free on Metal5. The macro's own grid joins
-# its bars.
+# against those pads. The stacks within 60 um of a macro's ends stay, and in
+# between every fourth bar of each strap keeps its stack, so that no bar is
+# fed from more than 35 um along the macro's own grid. That frees about three
+# quarters of the pads over the middle of every SRAM.
 set stack_reach [expr {round(60.0 * $dbu)}]
+set stack_step 4
 set removed 0
 set kept 0
 foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
   set box [[sta::sta_to_db_inst $cell] getBBox]
   set upright [expr {[$box getDY] > [$box getDX]}]
+  set stacks [dict create]
   foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
       foreach via [$swire getWires] {
         if {![$via isVia] || [$via getBlockVia] eq "NULL"} continue
-        if {![regexp {^via(4_5|5_6)_} [[$via getBlockVia] getName]]} continue
+        if {![regexp {^via(4_5|5_6)_} [[$via getBlockVia] getName] -> cut]} continue
         if {[$via xMin] < [$box xMin] || [$via xMax] > [$box xMax] ||
             [$via yMin] < [$box yMin] || [$via yMax] > [$box yMax]} continue
-        if {$upright} {
-          set centre [expr {([$via yMin] + [$via yMax]) / 2}]
-          set from_end [expr {min($centre - [$box yMin], [$box yMax] - $centre)}]
-        } else {
-          set centre [expr {([$via xMin] + [$via xMax]) / 2}]
-          set from_end [expr {min($centre - [$box xMin], [$box xMax] - $centre)}]
-        }
-        if {$from_end > $stack_reach} {
-          odb::dbSBox_destroy $via
-          incr removed
-        } else {
-          incr kept
-        }
+        set across [expr {$upright ? [$via xMin] + [$via xMax] : [$via yMin] + [$via yMax]}]
+        set along [expr {$upright ? ([$via yMin] + [$via yMax]) / 2 : ([$via xMin] + [$via xMax]) / 2}]
+        dict lappend stacks [list $net $cut $across] [list $along $via]
       }
     }
   }
+  set low [expr {$upright ? [$box yMin] : [$box xMin]}]
+  set high [expr {$upright ? [$box yMax] : [$box xMax]}]
+  dict for {strap vias} $stacks {
+    set rank 0
+    foreach item [lsort -integer -index 0 $vias] {
+      lassign $item along via
+      if {min($along - $low, $high - $along) > $stack_reach && $rank % $stack_step != 0} {
+        odb::dbSBox_destroy $via
+        incr removed
+      } else {
+        incr kept
+      }
+      incr rank
+    }
+  }
 }
-puts "SRAM via stacks: $kept vias kept within [expr {$stack_reach / $dbu}] um of the macros' ends, $removed removed"
+puts "SRAM via stacks: $kept vias kept at the macros' ends and on every ${stack_step}th bar, $removed removed"
 
 # The cells are placed later, so only the grid and the macros count here
 check_power_grid -net VDD -floorplanning
