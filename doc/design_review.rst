@@ -119,18 +119,90 @@ the split of the IR drop between the levels.
 A later change to the architecture is reviewed in the same way and adds its rows
 here.
 
-Changes since the review
-------------------------
+Changes since the first review
+------------------------------
 
-Frame control and the compute side of the configuration unit now sit in the
-spine instead of at the south edge, because the top's first placements put
-about 386 nets through the 40 um channel between the tiles of a row (see the
-specification's floorplan section and run top-place-4). This change has not
-yet had a review of its own.
+Three changes to the architecture came from the top's layout runs. Frame
+control and the compute side of the configuration unit moved into the spine,
+because the top's first placements put about 386 nets through the 40 um
+channel between the tiles of a row (run top-place-4). The spine grew from
+about 260 um to the height that the two tile rows leave (427.14 um), because
+at 260 um its cells took 67 % of its rows and the detailed router could not
+clear the wiring in front of the tiles' link edges (run top-route-1), and each
+tile row is placed so that its link edge lies 2 to 3 um inside a routing cell
+outside the tile (run top-grt-5). The SRAMs stand in back-to-back pairs of
+columns on the outline that the specification fixes, and their via stacks
+to TopMetal1 were thinned to free Metal5 over them.
 
-The spine is 400 um high instead of about 260 um, because at 260 um its cells
-took 67 % of its rows and the detailed router could not clear the wiring in
-front of the tiles' link edges (run top-route-1). The die keeps its size; the
-south strip under the tiles grows. This change has not had a review of its
-own either, nor has the north row's rise of 5.04 um (run top-grt-5), which
-puts its link edge inside a routing cell as the south row's is.
+These changes were reviewed in the same way, from the requirements and the
+specification alone, and gave the rows below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R8
+     - The specification did not say how the top's grid joins a tile. The
+       tile's straps are vertical Metal4 and TopMetal1 is vertical too, so a
+       TopMetal1 strap over a strap would join it along its whole 892 um, and
+       the stack's Metal5 pad would be a wall that no horizontal Metal5 wire
+       of the top can cross. The east tiles' ingress lanes and the west
+       tiles' egress lanes would have no way across.
+     - serious
+     - TopMetal2, which runs horizontally, joins the tile's straps where it
+       crosses them, so each stack is 4 um long and one comes every 75.6 um.
+       Over a tile the TopMetal1 pairs lie midway between the tile's strap
+       pairs, clear of them. The specification's power grid section states
+       this now.
+     - run top-route-6 (Metal5 over the tiles), the grid's connection check
+       in the pdn stage
+   * - R9
+     - With via stacks to TopMetal1 only within 60 um of an SRAM's ends, the
+       580 um between them is fed along the macro's own grid. A
+       one-dimensional estimate from the kit's layout gives 3.7 mV of drop on
+       VDD! at the control block, about a quarter of the top's share, and
+       sign-off's analysis ties all pin shapes of a macro together, so it
+       would not see it.
+     - serious
+     - Every fourth bar between the end zones keeps its stack, so no bar is
+       more than 35 um from one (1,920 of 5,120 vias kept). By the same
+       estimate the drop along the macro falls to well under 0.1 mV.
+     - sign-off's IR check of the top; the weakness that the analysis does not
+       resolve a macro's own grid stays listed in the README
+   * - R10
+     - The SRAM has three supply pins (VDD!, VDDARRAY! and VSS!). VDD! covers
+       only the 47 um of each bar next to the signal pins and VDDARRAY! only
+       the 84 um behind, so a TopMetal1 pitch of 75.6 um could miss the VDD!
+       band of a column.
+     - minor
+     - The macro grid has one TopMetal1 pair 30 um and one 105.6 um from the
+       macro's lower left corner, which cross both bands in either
+       orientation, and the flow connects all three pins by name. The
+       specification's power grid section names the pins and the offsets.
+     - the grid's connection check in the pdn stage, sign-off's IR and LVS
+       checks
+   * - R11
+     - The west region's width did not add up from the figures given, and the
+       specification named no origin for the columns, so their positions
+       could not be checked.
+     - minor
+     - The specification gives the origin (the core's west edge at 7.68 um)
+       and every column's and tile's x position. The floorplan check tests
+       the channels on the placed database.
+     - make check-floorplan
+
+Cases traced without a fault in this reading: the height of the two tile rows,
+their halos, the south strip and the spine against the core; the link edges at
+2.16 um and 2.70 um inside their routing cells; 544 link wires across the
+spine's worst cut against about 1,780 tracks; the longest link of about
+0.95 mm in one cycle; the areas of the channels (the first about 28 % full
+with the input registers and port buffers, the others about 17 %); the SRAM
+read with about 1.1 ns to spare and its input hold of about 1.0 ns; the write
+path of about 1,140 um from the first channel; the west input and east output
+budgets while the clock's insertion delay stays under about 2.5 ns at the slow
+corner; and Metal5 demand over the SRAMs and the tiles.

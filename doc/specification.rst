@@ -443,7 +443,9 @@ and every channel takes the pins of at most two columns. The first channel
 lies along the west edge and also holds the port buffers and the input
 registers, and the last one lies in front of the west tiles and holds the
 drivers of their ingress lanes. The rows stand flush with the core's bottom
-and top edges and in the middle, 83.53 um apart. Each macro keeps 30 um clear
+and top edges and in the middle, 83.53 um apart. Positions count from the die's
+lower left corner, and the core starts 7.68 um in from the west edge and
+7.56 um up from the south edge. Each macro keeps 30 um clear
 of cells on its pin side and 20 um at its ends. A port's four SRAMs lie
 together on the side of its tile's row: port 0 in the south and middle rows of
 the first pair, port 1 in the south row of the other two pairs, port 2 in the
@@ -576,6 +578,21 @@ row gap                 between SRAM rows                   83.53 um
 :math:`n`               SRAM places                         18 for 16
 ======================  ==================================  ===============================
 
+=======================  =====================  ===============================
+column                   x of the macro (um)    pins facing
+=======================  =====================  ===============================
+1                        133.44                 west (MXR90)
+2                        280.80                 east (R90)
+3                        543.36                 west (MXR90)
+4                        690.72                 east (R90)
+5                        952.80                 west (MXR90)
+6                        1,100.16               east (R90)
+tiles 0 and 2            1,373.28
+tiles 1 and 3            2,159.52
+=======================  =====================  ===============================
+
+The macro rows stand at y = 7.56, 793.92 and 1,580.29 um.
+
 Counted as the calculation counts it, with a 40 um halo round every SRAM, the
 top's utilization on this outline is 48.4 % of the core. The keep-outs that
 the floorplan actually places are narrower, so the area left for cells is
@@ -586,8 +603,20 @@ Power grid
 
 The top's grid is TopMetal2 running horizontally over TopMetal1 running
 vertically across the die. Over each tile and each SRAM a macro grid joins it to
-the tile's Metal4 straps and to the SRAM's supply pins, which are on Metal4 and
-run horizontally once the macro is rotated. The processor's grid continues into
+the tile's Metal4 straps and to the SRAM's supply pins. The tile's straps run
+vertically, so TopMetal2 joins them where it crosses them, with a stack 4 um
+long every 75.6 um, and over a tile the TopMetal1 pairs lie midway between
+the tile's strap pairs, clear of them. A stack whose Metal5 pad ran along a
+whole strap would leave the top no way across the tile on Metal5.
+
+The SRAM has three supply pins on Metal4 bars, which run horizontally once
+the macro is rotated: VDD! on the 47 um of each bar next to the signal pins,
+VDDARRAY! on the 84 um behind and VSS! across the whole macro. Its macro grid
+has one TopMetal1 pair 30 um and one 105.6 um from the macro's lower left
+corner, which cross both VDD bands in either orientation. Every stack to the
+bars leaves a Metal5 pad in the way of the top's wires across the SRAM, so
+stacks stand only within 60 um of the macro's ends and on every fourth bar in
+between. No bar is then more than 35 um from a stack. The processor's grid continues into
 the block at its edges, so the sources for static IR analysis of the top are the
 ends of the TopMetal1 and TopMetal2 straps. For the tile alone the sources are
 its Metal4 strap pins, where the top's grid lands.
