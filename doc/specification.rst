@@ -432,8 +432,8 @@ pin faces north there. Each row is then moved by whole rows until its link
 edge lies 2 to 3 um inside one of the global router's 7.2 um routing cells
 that lies mostly outside the tile, so that the router counts the link pins in
 front of the tile and not inside it (run top-grt-5). That gives the rows at
-y = 60.48 um and 1,379.70 um and a spine of 427.14 um, whose cells take about
-41 % of its rows.
+y = 60.48 um and 1,379.70 um and a spine of 427.14 um, whose cells take
+42.5 % of its rows after placement (run top-place-7).
 
 The SRAMs stand R90 in six columns of three, in back-to-back pairs. The west
 macro of a pair is placed MXR90 with its pins facing west and the east one R90
