@@ -14,4 +14,16 @@ add_pdn_stripe -grid tile -layer Metal4 -width 2.2 -pitch 75.6 -spacing 1.64 -of
   -extend_to_boundary
 add_pdn_connect -grid tile -layers {Metal1 Metal4}
 
+# Link edge
+# The straps end just past the core's top rail, short of the north edge, so
+# that the band in front of the link pins is free for the top's wires. pdngen
+# cuts them at a Metal4 obstruction that stands over the band while it runs.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set band [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer Metal4] \
+  [$die xMin] [expr {[[$block getCoreArea] yMax] + $dbu}] [$die xMax] [$die yMax]]
+
 pdngen
+
+odb::dbObstruction_destroy $band

@@ -54,67 +54,69 @@ proc spread {names edge from to layer pitch} {
   }
 }
 
-# North edge: link lane j around (j + 0.5) / 8 of the width, the up and down
-# lanes of one index side by side, on every second Metal2 track. The other
-# pins take the free run of slots nearest to where their logic sits.
-set slot_pitch 0.96
-set slot_first [expr {int(ceil($margin_x / $slot_pitch))}]
-set slot_last [expr {int(floor(($die_width - $margin_x) / $slot_pitch))}]
+# North edge
+# Link lane j goes into the eighth j of the edge, around (j + 0.5) / 8 of the
+# width. Every other group goes into the eighth that holds the point nearest
+# its logic, and a group whose point falls on the border of two eighths is
+# split between them. Each eighth spreads its pins evenly over its length,
+# on the routing tracks and alternately on Metal2 and Metal4, so that the
+# top's wires find room in front of every pin.
+set track_pitch 0.48
+set eighth [expr {$die_width / $lanes}]
+set north [lrepeat $lanes {}]
 
-proc place_north {names slot} {
-  foreach name $names {
-    place_pin -pin_name $name -layer Metal2 -location [list [expr {$slot * $::slot_pitch}] $::die_height] \
-      -pin_size {0.2 1.0} -force_to_die_boundary
-    set ::taken($slot) $name
-    incr slot
+proc north_group {names x} {
+  global eighth lanes north
+  set position [expr {$x / $eighth}]
+  set index [expr {min(int(floor($position + 1e-6)), $lanes - 1)}]
+  set parts [list $index $names]
+  if {abs($position - round($position)) < 1e-6 && $index > 0} {
+    set half [expr {[llength $names] / 2}]
+    set parts [list [expr {$index - 1}] [lrange $names 0 $half-1] $index [lrange $names $half end]]
   }
-}
-
-# First slot of the free run nearest to x, with a free slot on each side
-proc free_run {count x} {
-  global slot_first slot_last taken slot_pitch
-  set best ""
-  for {set start [expr {$slot_first + 1}]} {$start + $count < $slot_last} {incr start} {
-    set free 1
-    for {set slot [expr {$start - 1}]} {$slot <= $start + $count} {incr slot} {
-      if {[info exists taken($slot)]} {
-        set free 0
-        break
-      }
-    }
-    if {!$free} continue
-    set distance [expr {abs(($start + ($count - 1) / 2.0) * $slot_pitch - $x)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $start
-      set best_distance $distance
+  foreach {index part} $parts {
+    if {[llength $part]} {
+      lset north $index [concat [lindex $north $index] [list [list $x $part]]]
     }
   }
-  if {$best eq ""} {
-    error "no room on the north edge for $count pins near $x um"
-  }
-  return $best
 }
 
 for {set index 0} {$index < $lanes} {incr index} {
-  set names [concat [lane up_lane $index $word_width] [lane down_lane $index $word_width]]
-  set center [expr {($index + 0.5) / $lanes * $die_width}]
-  place_north $names [expr {round($center / $slot_pitch) - $word_width}]
+  north_group [concat [lane up_lane $index $word_width] [lane down_lane $index $word_width]] \
+    [expr {($index + 0.5) * $eighth}]
 }
 
 set control [concat rst_n frame_sync frame_swap test_mode scan_en cfg_valid cfg_write [bus cfg_addr]]
-foreach {names x} [list \
-  clk [expr {0.5 * $die_width}] \
-  $control [expr {0.5 * $die_width}] \
-  [bus cfg_wdata] [expr {0.375 * $die_width}] \
-  [bus cfg_rdata] [expr {0.625 * $die_width}]] {
-  place_north $names [free_run [llength $names] $x]
-}
+north_group clk [expr {0.5 * $die_width}]
+north_group $control [expr {0.5 * $die_width}]
+north_group [bus cfg_wdata] [expr {0.375 * $die_width}]
+north_group [bus cfg_rdata] [expr {0.625 * $die_width}]
 
 # Each chain's input and output together, the chains evenly across
 set chains [llength [bus scan_in]]
 for {set chain 0} {$chain < $chains} {incr chain} {
-  set names [list [lindex [bus scan_in] $chain] [lindex [bus scan_out] $chain]]
-  place_north $names [free_run 2 [expr {($chain + 0.5) / $chains * $die_width}]]
+  north_group [list [lindex [bus scan_in] $chain] [lindex [bus scan_out] $chain]] \
+    [expr {($chain + 0.5) / $chains * $die_width}]
+}
+
+set layers {Metal2 Metal4}
+set count 0
+for {set index 0} {$index < $lanes} {incr index} {
+  set names [concat {*}[lmap group [lsort -real -index 0 [lindex $north $index]] {lindex $group 1}]]
+  set from [expr {max($index * $eighth, $margin_x)}]
+  set to [expr {min(($index + 1) * $eighth, $die_width - $margin_x)}]
+  set step [expr {($to - $from) / [llength $names]}]
+  if {$step < 2 * $track_pitch} {
+    error "[llength $names] pins do not fit into eighth $index of the north edge"
+  }
+  set slot 0
+  foreach name $names {
+    set track [expr {round(($from + ($slot + 0.5) * $step) / $track_pitch)}]
+    place_pin -pin_name $name -layer [lindex $layers [expr {$count % 2}]] \
+      -location [list [expr {$track * $track_pitch}] $die_height] -pin_size {0.2 1.0} -force_to_die_boundary
+    incr slot
+    incr count
+  }
 }
 
 # West edge: ingress lanes above the bypass half, lane 0 northmost
