@@ -122,13 +122,33 @@ define tile_view
 $(2): FORCE
 	@test -f $(BUILD)/swm_tile/final.odb || { echo "no routed tile at $(BUILD)/swm_tile/final.odb: run make swm_tile-routed"; exit 1; }
 	@$(STAGE) $$@ $(BUILD)/swm_tile/logs/views_$(1).log $(BUILD)/swm_tile/final.odb $(SDC_swm_tile) \
-	  flow/scripts/tile_views.tcl $(KIT_VIEWS) $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	  flow/scripts/tile_views.tcl $(if $(filter lef,$(1)),flow/scripts/tile_lef_antennas.tcl) \
+	  $(KIT_VIEWS) $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	  $(PLATFORM_DIR)/rcx_patterns.rules -- \
 	  env VIEW=$(1) OUT_DIR=$(BUILD)/swm_tile SDC_FILE=$(SDC_swm_tile) THREADS=8 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_init -exit -threads 8 flow/scripts/tile_views.tcl
 endef
 
 $(eval $(call tile_view,lef,$(TILE_VIEWS)/swm_tile.lef))
+
+# The abstract's antenna step must stop on an input that has lost its diode
+LEF_DAMAGED = $(BUILD)/swm_tile_lef_damaged
+.PHONY: lef-antennas-bad
+lef-antennas-bad:
+	@test -f $(BUILD)/swm_tile/final.odb || { echo "NOT RUN lef-antennas-bad: no routed tile at $(BUILD)/swm_tile/final.odb"; exit 1; }
+	@mkdir -p $(LEF_DAMAGED)
+	@env SOURCE_DIR=$(BUILD)/swm_tile OUT_DIR=$(LEF_DAMAGED) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_init -exit -threads 2 flow/scripts/tile_lef_antennas_bad.tcl > $(LEF_DAMAGED)/damage.log 2>&1; \
+	result=$$?; \
+	grep -E '^Damaged|down_lane\[0\]' $(LEF_DAMAGED)/damage.log; \
+	if [ $$result -ne 0 ] && grep -q '^Damaged' $(LEF_DAMAGED)/damage.log && \
+	  grep -qF 'pin down_lane[0]: no diode on its net' $(LEF_DAMAGED)/damage.log; then \
+	  echo "PASS lef-antennas-bad: the antenna step stops on down_lane[0] without its diode"; \
+	else \
+	  tail -n 20 $(LEF_DAMAGED)/damage.log; \
+	  echo "FAIL lef-antennas-bad: exit status $$result, expected a stop on down_lane[0]"; \
+	  exit 1; \
+	fi
 $(foreach corner,slow typ fast,$(eval $(call tile_view,$(corner),$(TILE_VIEWS)/swm_tile_$(corner).lib)))
 
 # Clock tree to GDS of a level that has been placed

@@ -8,7 +8,67 @@ file mkdir $out_dir/views
 read_db $out_dir/final.odb
 
 if {$view eq "lef"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/views/swm_tile.lef
+  set lef_file $out_dir/views/swm_tile.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # Link edge band
+  # Over the band between the grid's strap ends and the north edge, Metal2 to
+  # Metal4 are blocked by the tile's own wires only, not as a whole, so that
+  # the top's router can use the free tracks there to reach the link pins.
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set band_bottom [expr {([[$block getCoreArea] yMax] + $dbu) / double($dbu)}]
+  set band_shapes [dict create Metal2 {} Metal3 {} Metal4 {}]
+  write_abstract_lef $out_dir/views/swm_tile_shapes.lef
+  set channel [open $out_dir/views/swm_tile_shapes.lef]
+  set layer ""
+  set obstructions 0
+  foreach line [split [read $channel] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+      OBS { set obstructions 1 }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        lassign [lrange $words 1 4] x1 y1 x2 y2
+        if {$obstructions && $layer in {Metal2 Metal3 Metal4} && $y2 > $band_bottom} {
+          dict lappend band_shapes $layer [format "     RECT  %s %s %s %s ;" $x1 [expr {max($y1, $band_bottom)}] $x2 $y2]
+        }
+      }
+    }
+  }
+  close $channel
+  file delete $out_dir/views/swm_tile_shapes.lef
+
+  set channel [open $lef_file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set output {}
+  set layer ""
+  set cut 0
+  foreach line $lines {
+    set words [regexp -all -inline {\S+} $line]
+    if {[lindex $words 0] eq "LAYER"} {
+      set layer [lindex $words 1]
+    }
+    if {[lindex $words 0] eq "RECT" && $layer in {Metal2 Metal3 Metal4} && [lrange $words 1 2] eq {0 0}} {
+      lappend output [format "     RECT  0 0 %s %s ;" [lindex $words 3] $band_bottom]
+      lappend output {*}[dict get $band_shapes $layer]
+      incr cut
+      continue
+    }
+    lappend output $line
+  }
+  if {$cut != 3} {
+    error "$lef_file: $cut whole-tile obstructions on Metal2 to Metal4, expected 3"
+  }
+  set channel [open $lef_file w]
+  puts -nonewline $channel [join $output "\n"]
+  close $channel
+  puts [format "LEF band above %.2f um: %s" $band_bottom \
+    [join [lmap layer {Metal2 Metal3 Metal4} {format "%s %d shapes" $layer [llength [dict get $band_shapes $layer]]}] ", "]]
+
+  set cell_lef $platform_dir/lef/sg13g2_stdcell.lef
+  source [file dirname [info script]]/tile_lef_antennas.tcl
   exit
 }
 
