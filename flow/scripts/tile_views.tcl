@@ -19,7 +19,7 @@ if {$view eq "lef"} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set band_bottom [expr {([[$block getCoreArea] yMax] + $dbu) / double($dbu)}]
   set band_shapes [dict create Metal2 {} Metal3 {} Metal4 {}]
-  write_abstract_lef $out_dir/views/swm_tile_shapes.lef
+  write_abstract_lef -bloat_factor 0 $out_dir/views/swm_tile_shapes.lef
   set channel [open $out_dir/views/swm_tile_shapes.lef]
   set layer ""
   set obstructions 0
