@@ -45,6 +45,7 @@ PICTURE = env QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/script
 
 pictures:
 	env DB=$(BUILD)/swm_tile/final.odb WIDTH=420 OUT=runs/img/tile_final.png $(PICTURE)
+	env DB=$(BUILD)/swm_tile/final.odb AREA="150 845 260 892.08" WIDTH=700 OUT=runs/img/tile_link_edge.png $(PICTURE)
 	env DB=$(BUILD)/swm_top/detail_place.odb WIDTH=600 OUT=runs/img/top_placed.png $(PICTURE)
 	env DB=$(BUILD)/swm_top/final.odb WIDTH=600 OUT=runs/img/top_final.png $(PICTURE)
 

@@ -97,7 +97,8 @@ top is routed. They are build outputs and are not kept in the repository.
 view       content
 =========  ====================================================================
 GDS        the routed tile, streamed with the kit's layer map
-LEF        the tile's abstract, written from its routed database
+LEF        the tile's abstract, written from its routed database, with the
+           antenna areas of its signal pins
 Liberty    one per corner: ``slow_1p08V_125C``, ``typ_1p20V_25C``,
            ``fast_1p32V_m40C``, each written in a session of its own
 netlist    synthesized, and final after routing
@@ -105,6 +106,17 @@ SPEF       nominal, from the kit's extraction rules; sign-off scales its
            capacitance by 1.12 for the slow corner and 0.88 for the fast one
 SDC        one per mode: ``func`` and ``shift``
 =========  ====================================================================
+
+The tile's abstract blocks Metal1 to Metal4 over the whole tile, except in the
+band between the ends of its Metal4 straps and its north edge, where only the
+tile's own wires block. A wire of the top that meets a link pin may end in that
+band. Each signal pin carries its antenna areas, counted from the routed tile
+and the kit's cell data. An input has the gate area that its net reaches
+inside the tile (``ANTENNAGATEAREA``) and the diffusion area of the
+``sg13g2_antennanp`` diode that the tile places beside it
+(``ANTENNADIFFAREA``). An output has the diffusion area of its driver. The
+top's antenna check and repair therefore count the tile's gates and diode on
+every net that enters a tile.
 
 The Liberty models are made for the tile only. Chip timing of the top reads
 its final netlist and SPEF together with the tile's models.

@@ -404,6 +404,19 @@ north      ``up_lane`` and ``down_lane`` (lane ``j`` near x = (j + 0.5)/8 of the
            ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
 =========  ==================================================================
 
+The west and east pins stand on Metal3. The north edge carries 370 pins and
+faces the spine, where every link wire of the top ends, so its pins are spread
+to give those wires room. Link lane ``j`` takes the eighth ``j`` of the edge,
+with its 17 up and 17 down link pins spread over it. Every other group takes
+the eighth nearest its logic: ``cfg_wdata`` around 3/8 of the width, ``clk``
+and the control pins around 1/2, ``cfg_rdata`` around 5/8 and scan chain
+``c`` around (c + 0.5)/10. A group that falls on the border of two eighths is
+split between them. Within its eighth each pin stands on a 0.48 um routing
+track, evenly spaced, and the pins alternate between Metal2 and Metal4 along
+the edge. Neighbouring pins are then 1.44 to 2.88 um apart, and two pins on
+one layer at least 2.88 um (six tracks), so the top can reach each pin on its
+own layer with free tracks on both sides of it.
+
 The spine is 400 um high (the first plan had about 260 um) and runs across both tile columns. It holds the
 middle stage, the store bus pipeline, frame control and the compute side of the
 configuration unit, and only the AHB-Lite slave sits at the south edge, next to
@@ -565,6 +578,17 @@ run horizontally once the macro is rotated. The processor's grid continues into
 the block at its edges, so the sources for static IR analysis of the top are the
 ends of the TopMetal1 and TopMetal2 straps. For the tile alone the sources are
 its Metal4 strap pins, where the top's grid lands.
+
+The tile's grid is the kit's Metal1 rails under Metal4 straps, 2.2 um wide
+in VDD and VSS pairs at a pitch of 75.6 um, which are the tile's supply pins.
+The straps run from the south edge to the core's top rail and stop 18.14 um
+short of the north edge. There the core itself stops five rows (18.9 um)
+short of the edge instead of two, and a hard placement blockage keeps its top
+row free of cells, so the first 22.68 um behind the link pins hold only wires.
+The three rows that the core gives up raise the tile's utilization at
+floorplan from 52.0 % to 52.7 %. The tile's abstract blocks Metal2 to Metal4
+over the band above the strap ends only where the tile's own wires lie, so
+the top's router can finish its link wires inside it.
 
 The drops of the two levels add, so the limit of 3 % per rail is shared as 1.5 %
 in the tile and 1.5 % in the top. The figures come from the sign-off run of each

@@ -46,6 +46,11 @@ top-route-4   top       detailed route   n/a         n/a     n/a     319       n
 top-route-5   top       detailed route   n/a         n/a     n/a     889       n/a    n/a       d2ed9eb
 top-so-2      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   99ea6d5
 top-so-3      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   3d3750d
+tile-place-3  tile      placement        +0.495      0       +0.086  n/a       n/a    358,202   f19d325
+tile-cts-3    tile      clock tree       +0.245      0       +0.100  n/a       n/a    387,676   f19d325
+tile-grt-2    tile      global route     +0.078      0       +0.097  0         n/a    389,815   f19d325
+tile-route-2  tile      GDS              n/a         n/a     n/a     0         0      389,842   f19d325
+tile-so-5     tile      sign-off, PASS   +0.229      0       +0.089  0         0      389,842   fd4d346
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -80,6 +85,11 @@ column the kit's deck, and its record is ``top_signoff.rst``. top-so-3 is the
 same layout run again with ``--record`` after the pending rows were brought
 up to date and the unread AHB-Lite attributes listed: 24 checks pass, six are
 open, and record failed only on its own pending row, which is now gone.
+tile-place-3 to tile-so-5 are the tile rebuilt from its floorplan with the
+link edge of ``tile_link_edge.rst``: its north pins spread over Metal2 and
+Metal4, its straps and core short of that edge and a diode at every input.
+tile-so-5 was run with ``--record`` and renewed the tile's rows of
+``runs/signoff.csv``.
 tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not
@@ -92,6 +102,7 @@ Records
 - ``tile_scan_enable.rst``: the unbuffered scan enable found after placement
 - ``tile_clock_tree.rst``: the clock buffer choice
 - ``tile_signoff.rst``: the tile's whole sign-off runs, the second of which passes
+- ``tile_link_edge.rst``: the tile's link edge made reachable for the top, with diodes and antenna areas at its pins
 - ``top_signoff.rst``: the top's whole sign-off run of its routed layout and the own checks on it
 - ``bench_gated_clock_race.rst``: why every bench run first failed
 - ``bench_reset_phase.rst``: the egress frame start after a compute reset
