@@ -390,8 +390,8 @@ spine between the rows, and the SRAMs stand on the west side. Tiles 0
 (south-west) and 1 (south-east) are placed R0 and tiles 2 and 3 are placed MX,
 so every tile's north edge, which carries the links, faces the spine. The channel
 between the two tiles of a row is at most 40 um wide. The tile height is an even
-number of rows, so that the tile has the same supply rail at its north and
-south edges and fits the top's rows whether it is placed R0 or MX.
+number of rows (236), so that the tile fits the top's rows whether it is placed
+R0 or MX.
 
 =========  ==================================================================
 tile edge  pins

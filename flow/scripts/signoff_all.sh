@@ -45,6 +45,7 @@ step clock-skew make clock-skew
 step clock-skew-bad make clock-skew-bad
 step link-report make link-report
 step link-report-bad make link-report-bad
+step lef-antennas-bad make lef-antennas-bad
 
 echo
 if [ "$failed" -gt 0 ]; then
