@@ -101,7 +101,10 @@ What is not checked
 -------------------
 
 The top has not been rebuilt on this tile, so the effect on its markers is
-not measured. Its global route still sees the tile blocked except for 1 um
+not measured. A probe outside the flow (``pin_access`` on one tile instance
+with the top's layers) found three access points on each of the 768 signal
+pins with the new abstract and with the old one alike, so pin access alone
+does not show the difference; only a route of the top will. Its global route still sees the tile blocked except for 1 um
 at the link edge, because the top's initial route replaces a block's partial
 obstructions by whole ones. The band is open only to the detailed router.
 The diodes of the west edge's dense pins (0.42 um apart) stand up to 51 um
