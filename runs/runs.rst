@@ -46,6 +46,13 @@ top-route-4   top       detailed route   n/a         n/a     n/a     319       n
 top-route-5   top       detailed route   n/a         n/a     n/a     889       n/a    n/a       d2ed9eb
 top-so-2      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   99ea6d5
 top-so-3      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   3d3750d
+top-place-7   top       placement        -0.994      -3.84   -0.307  n/a       n/a    641,617   ecb1b24
+top-cts-5     top       clock tree       -1.662      -108.1  +0.100  n/a       n/a    796,839   ecb1b24
+top-grt-6     top       global route     -1.986      -128.1  +0.093  8         n/a    802,654   ecb1b24
+top-place-8   top       placement        -0.994      -3.84   -0.307  n/a       n/a    641,617   2c98b7f
+top-cts-6     top       clock tree       -1.663      -145.7  +0.100  n/a       n/a    793,673   2c98b7f
+top-grt-7     top       global route     -1.625      -128.5  +0.024  34        n/a    796,845   2c98b7f
+top-route-6   top       stopped          n/a         n/a     n/a     n/a       n/a    796,845   2c98b7f
 tile-place-3  tile      placement        +0.495      0       +0.086  n/a       n/a    358,202   f19d325
 tile-cts-3    tile      clock tree       +0.245      0       +0.100  n/a       n/a    387,676   f19d325
 tile-grt-2    tile      global route     +0.078      0       +0.097  0         n/a    389,815   f19d325
@@ -90,6 +97,11 @@ link edge of ``tile_link_edge.rst``: its north pins spread over Metal2 and
 Metal4, its straps and core short of that edge and a diode at every input.
 tile-so-5 was run with ``--record`` and renewed the tile's rows of
 ``runs/signoff.csv``.
+top-place-7 to top-grt-7 are on the outline that the specification fixes,
+with the SRAM columns in back-to-back pairs (``top_outline.rst``); top-grt-7
+keeps more of the grid's via stacks over the SRAMs than top-grt-6. top-route-6
+on that placement was stopped after a few minutes, when the tile of tile-so-5
+was ready, so that the top's route would use it.
 tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not
@@ -107,4 +119,5 @@ Records
 - ``bench_gated_clock_race.rst``: why every bench run first failed
 - ``bench_reset_phase.rst``: the egress frame start after a compute reset
 - ``top_placement.rst``: the top's outline, its reset and scan-enable trees and its congestion
+- ``top_outline.rst``: the SRAMs in back-to-back pairs on the fixed outline
 - ``top_routing.rst``: the global router over hardened blocks, the top's clock tree, the SRAM clocks and the spine height
