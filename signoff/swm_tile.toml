@@ -56,3 +56,14 @@ reason = "the flow replaces flip-flops by scan flip-flops and stitches the chain
 # Power
 [power]
 workload = "test=workload,seed=11"
+
+# Committed views
+# The tile's LEF and Liberty in views/swm_tile must equal the ones that make
+# handoff builds from the present routed tile.
+[[rebuilt]]
+committed = "views/swm_tile/*.lef"
+built = "build/handoff/swm_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/swm_tile/*.lib"
+built = "build/handoff/swm_tile/*.lib"
