@@ -181,3 +181,79 @@ link-report-bad: $(DAMAGED_DIR)/swm_top.v timing-inputs
 	  echo "FAIL link-report-bad: exit status $$result, and no third register reported on byp_in_data[5]"; \
 	  exit 1; \
 	fi
+
+# Top with the tiles' Liberty models against flat timing
+# The model session reads only hand-off views (the top's netlist, SPEF and
+# stand-alone SDC, the tile's Liberty of the corner), as chip integration
+# would. The margins are stated in the integration notes.
+HANDOFF_DIR ?= $(BUILD)/handoff
+MODEL_DIR = $(BUILD)/model_timing
+BOUNDARY_MARGIN = 0.100
+TOP_MARGIN = 0.010
+model_env = env $(TIMING_KIT) VIEW=model CORNER=$(1) MODE=$(2) TOP_NETLIST=$(HANDOFF_DIR)/swm_top/swm_top.v \
+  TOP_SPEF=$(HANDOFF_DIR)/swm_top/swm_top_$(1).spef TILE_LIB=$(HANDOFF_DIR)/swm_tile/swm_tile_$(1).lib SDC_FILE=$(3)
+compare_env = env LABEL=$(1) BOUNDARY_MARGIN=$(BOUNDARY_MARGIN) TOP_MARGIN=$(TOP_MARGIN) FLAT_FILE=$(2) MODEL_FILE=$(3)
+
+.PHONY: model-timing model-timing-bad
+
+model-timing: timing-inputs
+	@missing=""; \
+	for file in $(foreach corner,slow fast,$(HANDOFF_DIR)/swm_top/swm_top_$(corner).spef $(HANDOFF_DIR)/swm_tile/swm_tile_$(corner).lib) \
+	    $(HANDOFF_DIR)/swm_top/swm_top.v $(HANDOFF_DIR)/swm_top/swm_top_func.sdc $(HANDOFF_DIR)/swm_top/swm_top_shift.sdc; do \
+	  [ -r $$file ] || missing="$$missing $$file"; \
+	done; \
+	if [ -n "$$missing" ]; then echo "NOT RUN: missing$$missing (make handoff)"; exit 1; fi
+	@cmp -s $(HANDOFF_DIR)/swm_top/swm_top.v $(TOP_NETLIST) || { echo "NOT RUN: $(HANDOFF_DIR)/swm_top/swm_top.v is not $(TOP_NETLIST)"; exit 1; }
+	@mkdir -p $(MODEL_DIR)
+	@status=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast,\
+	  $(call flat_env,$(corner),$(mode),$(TOP_NETLIST),$(TOP_SPEF_$(corner))) VIEW=flat \
+	  OUT_FILE=$(MODEL_DIR)/flat_$(mode)_$(corner).tsv $(STA_RUN) flow/scripts/handoff_boundary.tcl \
+	  > $(MODEL_DIR)/flat_$(mode)_$(corner).log 2>&1 || echo "FAIL model_timing.$(mode).$(corner): flat session stopped, see $(MODEL_DIR)/flat_$(mode)_$(corner).log"; \
+	  $(call model_env,$(corner),$(mode),$(HANDOFF_DIR)/swm_top/swm_top_$(mode).sdc) \
+	  OUT_FILE=$(MODEL_DIR)/model_$(mode)_$(corner).tsv $(STA_RUN) flow/scripts/handoff_boundary.tcl \
+	  > $(MODEL_DIR)/model_$(mode)_$(corner).log 2>&1 || echo "FAIL model_timing.$(mode).$(corner): model session stopped, see $(MODEL_DIR)/model_$(mode)_$(corner).log"; \
+	  $(call run_check,$(MODEL_DIR)/$(mode)_$(corner).log,\
+	  $(call compare_env,$(mode).$(corner),$(MODEL_DIR)/flat_$(mode)_$(corner).tsv,$(MODEL_DIR)/model_$(mode)_$(corner).tsv) \
+	  tclsh flow/scripts/handoff_compare.tcl))) \
+	exit $$status
+
+# The comparison must fail on an SDC whose port budgets count from the clock
+# port instead of the reference register
+model-timing-bad: timing-inputs
+	@test -r $(MODEL_DIR)/flat_func_slow.tsv || { echo "NOT RUN: no flat slack, run make model-timing first"; exit 1; }
+	@mkdir -p $(MODEL_DIR)/bad
+	@sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF_DIR)/swm_top/swm_top_func.sdc > $(MODEL_DIR)/bad/swm_top_func.sdc
+	@$(call model_env,slow,func,$(MODEL_DIR)/bad/swm_top_func.sdc) \
+	  OUT_FILE=$(MODEL_DIR)/bad/model_func_slow.tsv $(STA_RUN) flow/scripts/handoff_boundary.tcl \
+	  > $(MODEL_DIR)/bad/model_func_slow.log 2>&1 || { tail -n 20 $(MODEL_DIR)/bad/model_func_slow.log; exit 1; }
+	@$(call compare_env,func.slow,$(MODEL_DIR)/flat_func_slow.tsv,$(MODEL_DIR)/bad/model_func_slow.tsv) \
+	  tclsh flow/scripts/handoff_compare.tcl > $(MODEL_DIR)/bad/compare.log 2>&1; \
+	result=$$?; \
+	grep -E '^FAIL model_timing.func.slow: top ' $(MODEL_DIR)/bad/compare.log; \
+	if [ $$result -ne 0 ] && grep -q '^FAIL model_timing.func.slow: top setup differs' $(MODEL_DIR)/bad/compare.log; then \
+	  echo "PASS model-timing-bad: the comparison fails on port budgets that count from the clock port"; \
+	else \
+	  echo "FAIL model-timing-bad: exit status $$result, and no miss on the top's own setup"; \
+	  exit 1; \
+	fi
+
+# Link and latency report in doc/link_report.rst, from the link report's
+# tables and the workload run of the testbench. Each figure names its run:
+# make link-doc LAYOUT_RUN="run, commit" PARASITICS_RUN=run BENCH_RUN=run
+BENCH_LOG ?= $(BUILD)/signoff/swm_top/bench/run.test=workload,seed=11.log
+
+.PHONY: link-doc
+link-doc: link-report
+	@for name in LAYOUT_RUN PARASITICS_RUN BENCH_RUN; do \
+	  eval "value=\$${name}"; \
+	  [ -n "$$value" ] || { echo "NOT RUN: link-doc needs $$name, the run that made its figures"; exit 1; }; \
+	done
+	@env LAYOUT_RUN="$(LAYOUT_RUN)" PARASITICS_RUN="$(PARASITICS_RUN)" BENCH_RUN="$(BENCH_RUN)" \
+	  BENCH_LOG="$(BENCH_LOG)" RST_FILE=doc/link_report.rst \
+	  NOTE="$(TIMING_NOTE)" LENGTHS=$(BUILD)/links/lengths.tsv TIMING_SLOW=$(BUILD)/links/timing_slow.tsv \
+	  TIMING_FAST=$(BUILD)/links/timing_fast.tsv REPORT=$(BUILD)/links/link_report.txt \
+	  tclsh tests/links/link_report.tcl > $(BUILD)/links/link_doc.log 2>&1; \
+	result=$$?; grep -E '^(PASS|FAIL|INFO) ' $(BUILD)/links/link_doc.log; \
+	grep -q '^INFO wrote doc/link_report.rst' $(BUILD)/links/link_doc.log || { tail -n 5 $(BUILD)/links/link_doc.log; exit 1; }; \
+	exit $$result
