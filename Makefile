@@ -119,3 +119,34 @@ handoff: swm_tile-routed swm_tile-views swm_top-routed
 handoff-commit: handoff
 	mkdir -p $(COMMITTED_VIEWS)
 	cp $(HANDOFF_TILE_VIEWS) $(COMMITTED_VIEWS)/
+
+# Tables of the integration notes, from the final top, flat timing of both
+# levels, the model comparison and the last whole sign-off runs. Each figure
+# names its run: make integration-doc LAYOUT_RUN="run, commit" SIGNOFF_RUN=run TILE_RUN=run
+INTEGRATION_DIR = $(BUILD)/handoff/integration
+
+.PHONY: integration-doc
+integration-doc: timing-inputs
+	@for name in LAYOUT_RUN SIGNOFF_RUN TILE_RUN; do \
+	  eval "value=\$${name}"; \
+	  [ -n "$$value" ] || { echo "NOT RUN: integration-doc needs $$name, the run that made its figures"; exit 1; }; \
+	done
+	@for file in $(MODEL_DIR)/func_slow.log $(MODEL_DIR)/func_fast.log $(MODEL_DIR)/shift_slow.log $(MODEL_DIR)/shift_fast.log \
+	    $(HANDOFF)/logs/swm_top_func_sdc.log $(HANDOFF)/logs/swm_top_shift_sdc.log \
+	    $(BUILD)/signoff/swm_top/report.json $(BUILD)/signoff/swm_tile/report.json $(BUILD)/signoff/swm_top/power/instances.tsv; do \
+	  [ -r $$file ] || { echo "NOT RUN: missing $$file (make handoff model-timing, and the whole sign-off runs)"; exit 1; }; \
+	done
+	@mkdir -p $(INTEGRATION_DIR)
+	@env SOURCE_ODB=$(TOP_ODB) OUT_FILE=$(INTEGRATION_DIR)/pins.tsv $(OPENROAD_TIMING) flow/scripts/handoff_pins.tcl \
+	  > $(INTEGRATION_DIR)/pins.log 2>&1 || { tail -n 20 $(INTEGRATION_DIR)/pins.log; exit 1; }
+	@$(foreach corner,slow fast,\
+	  $(call flat_env,$(corner),func,$(TOP_NETLIST),$(TOP_SPEF_$(corner))) OUT_FILE=$(INTEGRATION_DIR)/clocks_$(corner).tsv \
+	  $(STA_RUN) flow/scripts/handoff_clocks.tcl > $(INTEGRATION_DIR)/clocks_$(corner).log 2>&1 \
+	  || { tail -n 20 $(INTEGRATION_DIR)/clocks_$(corner).log; exit 1; };)
+	@python3 flow/scripts/handoff_integration.py --doc doc/integration.rst --pins $(INTEGRATION_DIR)/pins.tsv \
+	  --clocks $(INTEGRATION_DIR)/clocks_slow.tsv $(INTEGRATION_DIR)/clocks_fast.tsv \
+	  --references $(HANDOFF)/logs/swm_top_func_sdc.log $(HANDOFF)/logs/swm_top_shift_sdc.log \
+	  --top-report $(BUILD)/signoff/swm_top/report.json --tile-report $(BUILD)/signoff/swm_tile/report.json \
+	  --instances $(BUILD)/signoff/swm_top/power/instances.tsv --sources signoff/swm_top.sources.toml \
+	  --model-logs $(foreach mode,func shift,$(foreach corner,slow fast,$(MODEL_DIR)/$(mode)_$(corner).log)) \
+	  --layout-run "$(LAYOUT_RUN)" --signoff-run "$(SIGNOFF_RUN)" --tile-run "$(TILE_RUN)"

@@ -2,117 +2,351 @@ Integration notes
 =================
 
 The switch matrix is delivered as one hard block, ``swm_top``, which contains
-four placed copies of the hardened ``swm_tile``. It sits between the
-demultiplexer on its west side and the multiplexer on its east side, and it is
-configured over AHB-Lite from its south edge. Its ports and registers are given
-in the interface specification.
+four placed copies of the hardened ``swm_tile`` and sixteen two-port SRAMs. It
+sits between the demultiplexer on its west side and the multiplexer on its
+east side, and it is configured over AHB-Lite from its south edge. Its ports
+and registers are specified in the interface specification.
+
+The tables between the ``generated`` markers of this file are written by
+``make integration-doc`` (``flow/scripts/handoff_integration.py``) from the
+final databases and the last whole sign-off runs, and name the run that made
+them. The layout they describe is not signed off: the open items are listed
+in the README.
+
+Outline and layers
+------------------
+
+.. generated outline
+
+The die is 3,197.28 x 2,464.56 um (7.88 mm2) and the core
+runs from (7.68, 7.56) to (3189.60, 2457.00) um (layout of top-route-5, commit 99ea6d5).
+The tiles and SRAMs are placed as follows, with corners in um from the die's
+lower left:
+
+=================  ===========  ==================  ==================
+block              orientation  lower left          upper right
+=================  ===========  ==================  ==================
+``u_tile0``        R0           (1601.76, 139.86)   (2348.16, 1031.94)
+``u_tile1``        R0           (2388.00, 139.86)   (3134.40, 1031.94)
+``u_tile2``        MX           (1601.76, 1437.66)  (2348.16, 2329.74)
+``u_tile3``        MX           (2388.00, 1437.66)  (3134.40, 2329.74)
+16 SRAMs (16 R90)               (87.68, 7.56)       (1511.05, 2456.75)
+=================  ===========  ==================  ==================
+
+.. end of generated outline
+
+Signals route on Metal1 to Metal5 in the top and on Metal1 to Metal4 inside
+the tiles. The top crosses the tiles and the SRAMs on Metal5 only. TopMetal1
+(vertical) and TopMetal2 (horizontal) carry the power grid and nothing else.
+The SRAMs block Metal1 to Metal4 over their whole outline.
+
+Pins
+----
+
+Every signal pin is on the die edge, on Metal3 for the west and east edges and
+on Metal2 for the south edge.
+
+.. generated pins
+
+Positions are the pin centres along the edge in um, counted in y from the
+die's bottom on the west and east edges and in x from its left on the
+south edge. A bus spans the range given, with its bits interleaved with
+those of the other buses in the same range. The north edge has no pins.
+In all there are 1551 signal pins: 652 on the west, 219 on the south, 680 on the east.
+
+=====  =================  ====  =========  ======  =========  =======
+edge   ports              pins  direction  layer   from (um)  to (um)
+=====  =================  ====  =========  ======  =========  =======
+west   ``byp_in_data``     128  input      Metal3      13.02  2451.54
+west   ``byp_in_valid``      4  input      Metal3     133.14  2331.42
+west   ``ig1_data``        128  input      Metal3     260.40   736.26
+west   ``ig1_valid``         1  input      Metal3     740.04   740.04
+west   ``ig1_fstart``        1  input      Metal3     743.82   743.82
+west   ``ig0_data``        128  input      Metal3     747.18  1223.04
+west   ``ig0_valid``         1  input      Metal3    1226.82  1226.82
+west   ``ig0_fstart``        1  input      Metal3    1230.60  1230.60
+west   ``ig3_data``        128  input      Metal3    1233.96  1709.82
+west   ``ig3_valid``         1  input      Metal3    1713.60  1713.60
+west   ``ig3_fstart``        1  input      Metal3    1717.38  1717.38
+west   ``ig2_data``        128  input      Metal3    1720.74  2197.02
+west   ``ig2_valid``         1  input      Metal3    2200.80  2200.80
+west   ``ig2_fstart``        1  input      Metal3    2204.16  2204.16
+south  ``scan_in``          58  input      Metal2    1552.80  3187.68
+south  ``scan_out``         58  output     Metal2    1553.76  3188.64
+south  ``fclk``              1  input      Metal2    1611.84  1611.84
+south  ``frst_n``            1  input      Metal2    1619.04  1619.04
+south  ``hsel``              1  input      Metal2    1626.72  1626.72
+south  ``haddr``            16  input      Metal2    1634.40  1747.20
+south  ``htrans``            2  input      Metal2    1754.40  1762.08
+south  ``hwrite``            1  input      Metal2    1769.76  1769.76
+south  ``hsize``             3  input      Metal2    1776.96  1792.32
+south  ``hburst``            3  input      Metal2    1799.52  1814.40
+south  ``hprot``             4  input      Metal2    1822.08  1844.64
+south  ``hwdata``           32  input      Metal2    1852.32  2085.12
+south  ``hready``            1  input      Metal2    2092.80  2092.80
+south  ``hreadyout``         1  output     Metal2    2100.00  2100.00
+south  ``hrdata``           32  output     Metal2    2107.68  2340.48
+south  ``hresp``             1  output     Metal2    2348.16  2348.16
+south  ``rst_n``             1  input      Metal2    2363.04  2363.04
+south  ``clk``               1  input      Metal2    2367.84  2367.84
+south  ``test_mode``         1  input      Metal2    2388.00  2388.00
+south  ``scan_en``           1  input      Metal2    2408.16  2408.16
+east   ``byp_out_data``    128  output     Metal3     184.38  2285.22
+east   ``byp_out_valid``     4  output     Metal3     338.52  2131.50
+east   ``eg0_data``        128  output     Metal3     585.90   984.48
+east   ``eg1_data``        128  output     Metal3     587.16   985.74
+east   ``eg0_valid``         8  output     Metal3     633.36   987.42
+east   ``eg1_valid``         8  output     Metal3     634.62   988.68
+east   ``eg0_fstart``        1  output     Metal3     786.66   786.66
+east   ``eg1_fstart``        1  output     Metal3     787.92   787.92
+east   ``eg2_valid``         8  output     Metal3    1482.60  1836.66
+east   ``eg3_valid``         8  output     Metal3    1483.86  1837.92
+east   ``eg2_data``        128  output     Metal3    1485.12  1883.70
+east   ``eg3_data``        128  output     Metal3    1486.38  1884.96
+east   ``eg2_fstart``        1  output     Metal3    1683.36  1683.36
+east   ``eg3_fstart``        1  output     Metal3    1684.62  1684.62
+=====  =================  ====  =========  ======  =========  =======
+
+.. end of generated pins
 
 Clocks
 ------
 
-=========  ==================  ===========  ==============================================
-clock      function mode       shift mode   source
-=========  ==================  ===========  ==============================================
+=========  ==================  ===========  ===============================================
+clock      functional mode     shift mode   source
+=========  ==================  ===========  ===============================================
 ``clk``    137.5 MHz           25 MHz       the processor's compute clock, against which
                                             the neighbours' ports are timed
 ``fclk``   75 MHz              25 MHz       the fabric clock of the AHB-Lite bus,
                                             asynchronous to ``clk``
-=========  ==================  ===========  ==============================================
+=========  ==================  ===========  ===============================================
 
-Both clocks enter at the south edge. The block builds its own trees and meets its
-skew target internally, so the chip's tree only has to deliver each clock to its
-pin. The port budgets below are counted from the clock at the block's pin.
+Both clocks enter at the south edge. The block builds its own trees. The
+chip's tree must deliver each clock to its pin, and it must allow for the
+insertion delay below, because the block's port registers are clocked that
+much later than the pin.
+
+.. generated insertion
+
+The arrival of the rising edge at each clock pin, midway between its early
+and late times, from flat timing of the final netlists with sign-off's
+parasitics of top-route-5, commit 99ea6d5, in ns from the clock port:
+
+========  ======  ===============  =====  ========  =====  ======
+clock     corner  sinks             pins  earliest   mean  latest
+========  ======  ===============  =====  ========  =====  ======
+``clk``   slow    top registers     6199     3.812  4.322   4.725
+``clk``   slow    tile registers   13400     3.566  3.998   4.297
+``clk``   slow    SRAM clock pins     32     3.817  3.941   4.038
+``clk``   fast    top registers     6199     1.561  1.795   1.952
+``clk``   fast    tile registers   13400     1.529  1.704   1.814
+``clk``   fast    SRAM clock pins     32     1.599  1.660   1.738
+``fclk``  slow    top registers       85     0.741  0.750   0.761
+``fclk``  fast    top registers       85     0.291  0.295   0.299
+========  ======  ===============  =====  ========  =====  ======
+
+.. end of generated insertion
+
+Port budgets
+------------
+
+=====================================================  ======  ========  =========================
+ports                                                  edge    clock     budget (functional mode)
+=====================================================  ======  ========  =========================
+``ig<p>_data``, ``ig<p>_valid``, ``ig<p>_fstart``      west    ``clk``   input 2.9 ns
+``byp_in_data``, ``byp_in_valid``                      west    ``clk``   input 3.3 ns
+``eg<p>_data``, ``eg<p>_valid``, ``eg<p>_fstart``      east    ``clk``   output 3.6 ns
+``byp_out_data``, ``byp_out_valid``                    east    ``clk``   output 3.3 ns
+AHB-Lite, ``hsel`` to ``hresp``                        south   ``fclk``  input and output 6.7 ns
+``rst_n``, ``test_mode``, ``scan_en``, chains 0 to 56  south   ``clk``   25% of the period
+``frst_n``, chain 57                                   south   ``fclk``  25% of the period
+=====================================================  ======  ========  =========================
+
+In shift mode every port has 25% of the 40 ns period. An input budget is the
+time from the clock edge to the data at the pin, and an output budget is the
+time that the outside needs after the pin. Every input is assumed to be
+driven by an ``sg13g2_buf_4`` and every output to see 10 fF.
+
+The budgets count from the clock's arrival at the block's registers, not from
+the clock pin. The stand-alone SDC of each mode names one register clock pin
+as the ``-reference_pin`` of every port delay: the register of the top whose
+arrival is nearest the mean of the top's own registers at every corner. The
+table gives that register and the mean, in ns from the clock pin:
+
+.. generated references
+
+=====  ========  ======================================================  =====  =====  =====
+mode   clock     reference register clock pin                             slow    typ   fast
+=====  ========  ======================================================  =====  =====  =====
+func   ``clk``   ``g_feeder[0].u_feeder.bypass_data[14]$_DFF_PN0_/CLK``  4.322  2.688  1.795
+func   ``fclk``  ``u_config.u_slave.request_wdata[8]$_DFFE_PP_/CLK``     0.750  0.461  0.295
+shift  ``clk``   ``g_feeder[0].u_feeder.bypass_data[14]$_DFF_PN0_/CLK``  4.322  2.688  1.795
+shift  ``fclk``  ``u_config.u_slave.request_wdata[8]$_DFFE_PP_/CLK``     0.750  0.461  0.295
+=====  ========  ======================================================  =====  =====  =====
+
+.. end of generated references
+
+Modes and scan
+--------------
+
+=========  =============  ===========  ==============================================
+mode       ``test_mode``  ``scan_en``  use
+=========  =============  ===========  ==============================================
+func       0              0            normal operation on ``clk`` and ``fclk``
+shift      1              1            loading and unloading the chains at 25 MHz
+=========  =============  ===========  ==============================================
+
+In functional mode both straps must be tied or driven low. During shift
+``rst_n`` and ``frst_n`` must be held high, and ``scan_en`` holds every
+internal reset inactive, so that shifting never pulses a reset. The 58 chains
+are listed in the interface specification: 10 in each tile, then 17 on
+``clk`` and one (chain 57) on ``fclk`` in the top. Each chain holds at most
+450 flip-flops. The SRAM outputs are unknown to a capture cycle and must be
+masked by the pattern generator. Capture at the functional clock rate is not
+a timed mode.
 
 Resets
 ------
 
-``rst_n`` and ``frst_n`` are active low and may be asserted at any time, without
-regard to either clock. Each is released through a synchronizer inside the
-block, so the release need not be timed to anything. Each must be held low for at
-least the minimum length that the interface specification gives in its section
-on resets, and both clocks must run during that time, because each domain
-watches the other's reset through a synchronizer on its own clock. The two resets
-are independent and may be released in either order. The interface specification
-also gives the clock edge at which each domain leaves reset.
+``rst_n`` and ``frst_n`` are active low and may be asserted at any time,
+without regard to either clock. Each is released through a synchronizer
+inside the block, so its release need not be timed. Each must be held low for
+at least the minimum length that the interface specification gives in its
+section on resets, and both clocks must run during that time, because each
+domain watches the other's reset through a synchronizer on its own clock. The
+two resets are independent and may be released in either order.
 
-After a compute reset the block passes no traffic. Software must write the maps
-and swap them in before any egress lane is valid. In test mode the resets go
-straight from the ports to the registers, so the tester drives them directly.
-
-Port groups
------------
-
-==================================================  ======  ========  ========================
-ports                                               edge    clock     budget
-==================================================  ======  ========  ========================
-``ig<p>_data``, ``ig<p>_valid``, ``ig<p>_fstart``   west    ``clk``   input 2.9 ns
-``byp_in_data``, ``byp_in_valid``                   west    ``clk``   input 3.3 ns
-``eg<p>_data``, ``eg<p>_valid``, ``eg<p>_fstart``   east    ``clk``   output 3.6 ns
-``byp_out_data``, ``byp_out_valid``                 east    ``clk``   output 3.3 ns
-AHB-Lite, ``hsel`` to ``hresp``                     south   ``fclk``  input and output 6.7 ns
-``rst_n``, ``frst_n``, ``test_mode``, ``scan_en``   south             25 % of the period
-``scan_in``, ``scan_out``                           south             25 % of the period
-``clk``, ``fclk``                                   south
-==================================================  ======  ========  ========================
-
-The budgets assume that an ``sg13g2_buf_4`` drives every input and that every
-output sees 10 fF.
+After a compute reset the block passes no traffic. Software must write the
+maps and swap them in before any egress lane is valid. In test mode the
+resets go straight from the ports to the registers, so the tester drives them
+directly.
 
 Bypass bus
 ----------
 
-The bypass bus is not interpreted. It takes exactly two ``clk`` cycles from the
-west edge to the east edge, with one register in each tile that its half
-crosses. These two registers are stages of the demultiplexer's own pipeline and
-must be counted there. A compute reset clears them, so the bus carries zeros
-while the compute domain is in reset and until the first words after it have
-passed both registers.
-
-Scan and test
--------------
-
-The 58 chains are shifted at 25 MHz on both clocks with ``test_mode`` and
-``scan_en`` high. Their order on ``scan_in`` and ``scan_out`` is given in the
-interface specification. Each chain stays inside one clock domain and holds at
-most 450 flip-flops. The SRAM outputs are unknown to a capture cycle and must be
-masked by the pattern generator.
+The bypass bus is not interpreted. It takes exactly two ``clk`` cycles from
+the west edge to the east edge, with one register in each tile that its half
+crosses. These two registers are stages of the demultiplexer's own pipeline
+and must be counted there. A compute reset clears them, so the bus carries
+zeros while the compute domain is in reset and until the first words after
+it have passed both registers. The link and latency report gives the measured
+figures.
 
 Power
 -----
 
 The block's grid is TopMetal2 running horizontally over TopMetal1 running
-vertically, and it expects the processor's grid to continue into it at its
-edges, where its straps end. The static IR drop of 3 % per rail is the block's
-own, counted from those strap ends, so the chip's grid must be budgeted on top of
-it.
+vertically. It expects the processor's grid to continue into it at its
+edges, where its straps end.
+
+.. generated grid
+
+The sources are both ends of every TopMetal1 and TopMetal2 strap of the
+top's core grid, 1 um inside the die edge, where the processor's grid is
+to join the block's:
+
+===  =========  =============
+net  layer      source points
+===  =========  =============
+VDD  TopMetal1            122
+VDD  TopMetal2             64
+VSS  TopMetal1            120
+VSS  TopMetal2             66
+===  =========  =============
+
+The 3% static drop per rail is shared out as 1.5% in each level, since
+the drops of the tile and the top add:
+
+===  ===============  =====  ================  =====  =====
+net  top, top-so-3    share  tile, tile-so-4   share  sum
+===  ===============  =====  ================  =====  =====
+VDD  0.84% (10.1 mV)  1.5%   0.06% (0.767 mV)  1.5%   0.91%
+VSS  0.86% (10.3 mV)  1.5%   0.07% (0.844 mV)  1.5%   0.93%
+===  ===============  =====  ================  =====  =====
+
+.. end of generated grid
+
+The chip's own drop must be budgeted on top of these figures.
+
+.. generated power
+
+Sign-off's power in top-so-3, from the testbench's sustained workload
+(``test=workload,seed=11``) in func mode at the ``typ_1p20V_25C`` corner. Each tile is
+counted at the power of its own run (tile-so-4):
+
+===============  ==========
+part             power (mW)
+===============  ==========
+top's own cells        93.4
+16 SRAMs              105.9
+4 tiles               142.8
+total, top-so-3       342.1
+===============  ==========
+
+.. end of generated power
 
 Hand-off views
 --------------
 
-``make handoff`` builds the tile's views from its routed database into
-``build/handoff/swm_tile/``. The top's views follow the same pattern once the
-top is routed. They are build outputs and are not kept in the repository.
+``make handoff`` writes the views from the final databases into
+``build/handoff/swm_tile`` and ``build/handoff/swm_top``. GDS, netlists and
+SPEF are build outputs and are not kept in the repository. The tile's LEF and
+Liberty are also committed in ``views/swm_tile`` by ``make handoff-commit``,
+and sign-off's rebuilt check holds them to the ones built from the present
+tile.
 
-=========  ====================================================================
-view       content
-=========  ====================================================================
-GDS        the routed tile, streamed with the kit's layer map
-LEF        the tile's abstract, written from its routed database
-Liberty    one per corner: ``slow_1p08V_125C``, ``typ_1p20V_25C``,
-           ``fast_1p32V_m40C``, each written in a session of its own
-netlist    synthesized, and final after routing
-SPEF       nominal, from the kit's extraction rules; sign-off scales its
-           capacitance by 1.12 for the slow corner and 0.88 for the fast one
-SDC        one per mode: ``func`` and ``shift``
-=========  ====================================================================
+=========  ===========  ===========  ============================================================
+view       tile         top          content
+=========  ===========  ===========  ============================================================
+GDS        yes          yes          the routed layout, the top with the tiles' and SRAMs' layouts
+LEF        yes          yes          abstracts written from the routed databases
+Liberty    yes                       ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``,
+                                     each written in a session of its own corner
+netlist    yes          yes          synthesized, and final after routing
+SPEF       yes          yes          slow, typical and fast, extracted once with the kit's rules
+                                     and scaled in capacitance by 1.12 and 0.88 for the slow and
+                                     fast corners, as sign-off extracts them
+SDC        yes          yes          ``func`` and ``shift``, stand-alone, every budget resolved
+=========  ===========  ===========  ============================================================
 
-The Liberty models are made for the tile only. Chip timing of the top reads
-its final netlist and SPEF together with the tile's models.
+Timing with the tile models
+---------------------------
+
+Chip timing may read the top's final netlist, SPEF and SDC with the tile's
+Liberty model of the corner in place of the tile's netlist.
+``make model-timing`` does exactly that and compares it with flat timing of
+both netlists (``make flat-timing``), in both modes at the slow and fast
+corners. The top's own paths must agree within 0.010 ns, since only the
+choice of reference register differs. The worst slack across each tile
+boundary, for each tile, direction and check, must agree within 0.100 ns.
+The figures below are in ns, the model's slack less the flat one:
+
+.. generated model
+
+From ``make model-timing`` on the views of top-route-5, commit 99ea6d5:
+
+============  =========  ========  ==============  ==============
+mode, corner  top setup  top hold  worst boundary  within margins
+============  =========  ========  ==============  ==============
+func, slow       -0.003     0.000          -1.307  fail
+func, fast        0.005     0.000           0.174  fail
+shift, slow      -0.003     0.000           0.489  fail
+shift, fast       0.005     0.000           0.152  fail
+============  =========  ========  ==============  ==============
+
+.. end of generated model
+
+The model does not meet the 0.100 ns margin at the tile boundaries on this
+layout, so chip timing must use the flat netlists until it does. The model's
+arcs carry no dependence on the input slew, neither on the data pins nor on
+``clk``, while the top drives some tile inputs with slews up to 1.7 ns
+and the clock pin of ``u_tile1`` with 0.52 ns at the slow corner. One model
+also serves both modes, so in functional mode ``rst_n`` carries the test
+mode's reset path to every flip-flop and reads up to 4 ns worse than flat.
 
 Not covered
 -----------
 
-The sixteen SRAMs are not on the scan chains, and their BIST ports are tied off.
-Neither the block's scan test nor a built-in test covers them, so the chip must
-test them some other way or accept that they are untested. Capture at the
-functional clock rate is not a timed mode.
+The sixteen SRAMs are not on the scan chains, and their BIST ports are tied
+off. Neither the block's scan test nor a built-in test covers them, so the
+chip must test them some other way or accept that they are untested.

@@ -287,7 +287,7 @@ if {[info exists ::env(RST_FILE)] && [dict size $figures] == 4} {
   lappend doc "in the top, which makes the two cycles across the block."
   lappend doc ""
   lappend doc "=====  ====  ===================  ==========  ========  ========  ========"
-  lappend doc "row   bits  one register a tile  cycles      in (um)   across    out (um)"
+  lappend doc [format "%-5s  %4s  %-19s  %-10s  %8s  %8s  %8s" row bits "one register a tile" cycles "in (um)" "across" "out (um)"]
   lappend doc "=====  ====  ===================  ==========  ========  ========  ========"
   foreach row {south north} {
     set bits [dict get $chains slow "bypass $row chain"]
