@@ -46,6 +46,7 @@ top-route-4   top       detailed route   n/a         n/a     n/a     319       n
 top-route-5   top       detailed route   n/a         n/a     n/a     889       n/a    n/a       d2ed9eb
 top-so-2      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   99ea6d5
 top-so-3      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   3d3750d
+handoff-1     both      hand-off views   -1.813      n/a     -0.080  n/a       n/a    n/a       7751665
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -80,6 +81,16 @@ column the kit's deck, and its record is ``top_signoff.rst``. top-so-3 is the
 same layout run again with ``--record`` after the pending rows were brought
 up to date and the unread AHB-Lite attributes listed: 24 checks pass, six are
 open, and record failed only on its own pending row, which is now gone.
+handoff-1 is ``make handoff`` on the tile of tile-so-4 and the top of
+top-route-5, with the scripts of commit 7751665: both levels' GDS,
+netlists, SPEF at three corners (equal to sign-off's parasitics but for the
+date line) and stand-alone SDC by mode, the tile's LEF and Liberty, which
+are committed in ``views/swm_tile`` and pass sign-off's rebuilt check (4 of 4),
+and the top's LEF. Its slack columns are the top's own worst paths when the
+hand-off views alone are timed with the tiles' Liberty models (make
+model-timing), 0.003 ns from flat timing. Across the tile boundaries the
+models differ from flat timing by up to 0.489 ns, which fails that check's
+0.1 ns margin (``signoff/pending``, integration notes).
 tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not

@@ -45,6 +45,8 @@ step clock-skew make clock-skew
 step clock-skew-bad make clock-skew-bad
 step link-report make link-report
 step link-report-bad make link-report-bad
+step model-timing make model-timing
+step model-timing-bad make model-timing-bad
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -75,7 +75,7 @@ remaining work is physical.
 | top hold, func, fast corner, extracted | at least 0 | -0.080 ns (18 endpoints) | top-so-2, 99ea6d5 |
 | top setup and hold, shift | at least 0 | +23.8 ns, -0.080 ns | top-so-2, 99ea6d5 |
 | top DRC, LVS, antennas | clean | 59 markers, 13 shorts, 20 nets | top-so-2, 99ea6d5 |
-| top power at the bench workload | no limit | 342 mW, 249 mW of it in the SRAMs | top-so-2, 99ea6d5 |
+| top power at the bench workload | no limit | 342 mW: 106 mW in the SRAMs, 143 mW in the tiles | top-so-2, 99ea6d5 |
 | static IR drop, worst rail, top and tile added | at most 3%, 1.5% for each level | 0.86% (10.3 mV) + 0.07% | top-so-2, 99ea6d5; tile-so-3 |
 | flat timing across the hierarchy, both modes | at least 0 | -1.810 ns setup, -0.080 ns hold | flat-timing on top-so-2, 99ea6d5 |
 | compute-clock skew, flat | at most 0.7 ns | 1.159 ns slow, 0.423 ns fast | clock-skew on top-so-2, 99ea6d5 |
@@ -119,6 +119,11 @@ shows the numbers.
   sign-off does not check the nets into a tile, and the top inserts no diodes
   beside the tiles' inputs; the kit's stricter deck has not run on the top's
   GDS.
+- The tile's Liberty models do not reproduce flat timing at the tile
+  boundaries within the 0.1 ns that the integration notes state (up to
+  0.489 ns, and 1.307 ns on rst_n), because their arcs ignore input slew
+  and the top drives some tile pins with slews up to 1.7 ns. The top's own
+  paths agree within 0.005 ns. Chip timing should use the flat netlists.
 - The top's utilization is 24.7% against 46%, because the SRAMs do not fit
   the 46% outline.
 - Frame control and the compute side of the configuration unit moved into
@@ -147,7 +152,9 @@ front end, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in
 | `make swm_tile-routed` | the tile from RTL to GDS (`build/swm_tile/final.gds`) |
 | `make swm_top-placed` | the top through detailed placement (needs the routed tile) |
 | `make swm_top-routed` | the top through routing to `build/swm_top/final.gds`, with the markers its route leaves |
-| `make handoff` | the tile's GDS, LEF, Liberty by corner, netlists, SPEF and SDC in `build/handoff/swm_tile`, and the top's GDS, LEF, netlists, SPEF and SDC in `build/handoff/swm_top` |
+| `make handoff` | from the final databases: each level's GDS, netlists, SPEF at the slow, typical and fast corners and a stand-alone SDC for each mode, the tile's LEF and Liberty by corner and the top's LEF, in `build/handoff/swm_tile` and `build/handoff/swm_top`; `make handoff-commit` copies the tile's LEF and Liberty into `views/swm_tile` |
+| `make model-timing` | the top timed from the hand-off views with the tiles' Liberty models, against flat timing |
+| `make link-doc`, `make integration-doc` | the tables of `doc/link_report.rst` and `doc/integration.rst`, from the final layout and the last sign-off runs |
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks; takes hours |
 | `signoff run signoff/swm_tile.toml`, `signoff run signoff/swm_top.toml` | each level's whole sign-off (the top's takes about 25 minutes) |
 | `make scan-shift`, `make xprop` | scan shift through every chain of both levels, four-state reset simulation |
@@ -171,5 +178,6 @@ the same count.
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
 | `flow/` | synthesis settings and the Tcl stages from floorplan to GDS |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `doc/` | specification, interface, integration notes and the design review |
+| `views/` | the tile's LEF and Liberty by corner, as `make handoff` generates them |
+| `doc/` | specification, interface, integration notes, link and latency report and the design review |
 | `runs/` | the run table, records of decisive runs and layout pictures |
