@@ -10,7 +10,7 @@ and registers are specified in the interface specification.
 The tables between the ``generated`` markers of this file are written by
 ``make integration-doc`` (``flow/scripts/handoff_integration.py``) from the
 final databases and the last whole sign-off runs, and name the run that made
-them. The layout they describe is not signed off: the open items are listed
+them. Whether that layout is signed off, and what is still open, is stated
 in the README.
 
 Outline and layers
@@ -40,19 +40,36 @@ the tiles. The top crosses the tiles and the SRAMs on Metal5 only. TopMetal1
 (vertical) and TopMetal2 (horizontal) carry the power grid and nothing else.
 The SRAMs block Metal1 to Metal4 over their whole outline.
 
+.. generated layers
+
+Signal wire length by layer in mm, from sign-off's routing check (top-so-3, tile-so-4):
+
+=========  =======  =========
+layer          top  each tile
+=========  =======  =========
+Metal1         0.0        0.0
+Metal2     1,160.5      327.7
+Metal3     1,409.8      455.4
+Metal4     1,047.9      261.6
+Metal5     2,097.9        0.0
+TopMetal1      0.0        0.0
+TopMetal2      0.0        0.0
+=========  =======  =========
+
+.. end of generated layers
+
 Pins
 ----
 
-Every signal pin is on the die edge, on Metal3 for the west and east edges and
-on Metal2 for the south edge.
+Every signal pin is on the die edge.
 
 .. generated pins
 
 Positions are the pin centres along the edge in um, counted in y from the
 die's bottom on the west and east edges and in x from its left on the
-south edge. A bus spans the range given, with its bits interleaved with
-those of the other buses in the same range. The north edge has no pins.
-In all there are 1551 signal pins: 652 on the west, 219 on the south, 680 on the east.
+south and north edges. A bus spans the range given, with its bits
+interleaved with those of the other buses in the same range.
+There are 1,551 signal pins: 652 on the west edge, 219 on the south edge, 680 on the east edge, and none on the north edge.
 
 =====  =================  ====  =========  ======  =========  =======
 edge   ports              pins  direction  layer   from (um)  to (um)
@@ -336,13 +353,13 @@ shift, fast       0.005     0.000           0.152  fail
 
 .. end of generated model
 
-The model does not meet the 0.100 ns margin at the tile boundaries on this
-layout, so chip timing must use the flat netlists until it does. The model's
-arcs carry no dependence on the input slew, neither on the data pins nor on
-``clk``, while the top drives some tile inputs with slews up to 1.7 ns
-and the clock pin of ``u_tile1`` with 0.52 ns at the slow corner. One model
-also serves both modes, so in functional mode ``rst_n`` carries the test
-mode's reset path to every flip-flop and reads up to 4 ns worse than flat.
+Where a row fails, chip timing must use the flat netlists. On the layout
+above the model misses the boundary margin for two reasons. Its arcs carry no
+dependence on the input slew, neither at the data pins nor at ``clk``, while
+the top drives some tile pins over long wires with slews well over 1 ns and
+the clock pin of ``u_tile1`` with a slew several times that of the others.
+And one model serves both modes, so in functional mode ``rst_n`` carries the
+test mode's reset path to every flip-flop and reads far worse than flat.
 
 Not covered
 -----------

@@ -53,6 +53,19 @@ def outline_section(pins_rows, layout_run):
     return lines
 
 
+def layers_section(top_report, tile_report, signoff_run, tile_run):
+    layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+    rows = []
+    for layer in layers:
+        key = f"wire_length_{layer}_um"
+        if key not in top_report["figures"] or key not in tile_report["figures"]:
+            sys.exit(f"the sign-off reports have no {key}")
+        rows.append([layer, f"{top_report['figures'][key] / 1e3:,.1f}", f"{tile_report['figures'][key] / 1e3:,.1f}"])
+    lines = [f"Signal wire length by layer in mm, from sign-off's routing check ({signoff_run}, {tile_run}):", ""]
+    lines += table(["layer", "top", "each tile"], rows, ["<", ">", ">"])
+    return lines
+
+
 def pins_section(pins_rows):
     order = {"west": 0, "south": 1, "east": 2, "north": 3}
     pins = [row for row in pins_rows if row[0] == "pins"]
@@ -61,13 +74,15 @@ def pins_section(pins_rows):
     edges = Counter()
     for row in pins:
         edges[row[1]] += int(row[3])
+    empty = [edge for edge in order if edge not in edges]
     lines = [
         "Positions are the pin centres along the edge in um, counted in y from the",
         "die's bottom on the west and east edges and in x from its left on the",
-        "south edge. A bus spans the range given, with its bits interleaved with",
-        "those of the other buses in the same range. The north edge has no pins.",
-        f"In all there are {sum(edges.values())} signal pins: "
-        + ", ".join(f"{edges[edge]} on the {edge}" for edge in sorted(edges, key=order.get)) + ".",
+        "south and north edges. A bus spans the range given, with its bits",
+        "interleaved with those of the other buses in the same range.",
+        f"There are {sum(edges.values()):,} signal pins: "
+        + ", ".join(f"{edges[edge]} on the {edge} edge" for edge in sorted(edges, key=order.get))
+        + (f", and none on the {' or '.join(empty)} edge." if empty else "."),
         "",
     ]
     lines += table(["edge", "ports", "pins", "direction", "layer", "from (um)", "to (um)"], rows,
@@ -227,6 +242,7 @@ def main():
     tile_report = json.loads(Path(args.tile_report).read_text())
     text = Path(args.doc).read_text()
     text = replace(text, "outline", outline_section(pins_rows, args.layout_run))
+    text = replace(text, "layers", layers_section(top_report, tile_report, args.signoff_run, args.tile_run))
     text = replace(text, "pins", pins_section(pins_rows))
     text = replace(text, "references", references_section(args.references))
     text = replace(text, "insertion", insertion_section(args.clocks, args.layout_run))
