@@ -42,7 +42,7 @@ The SRAMs block Metal1 to Metal4 over their whole outline.
 
 .. generated layers
 
-Signal wire length by layer in mm, from sign-off's routing check (top-so-3, tile-so-4):
+Signal wire length by layer in mm, from sign-off's routing check in top-so-3 of commit 3d3750d and tile-so-4 of commit d9500ca:
 
 =========  =======  =========
 layer          top  each tile
@@ -274,12 +274,12 @@ VSS  TopMetal2             66
 The 3% static drop per rail is shared out as 1.5% in each level, since
 the drops of the tile and the top add:
 
-===  ===============  =====  ================  =====  =====
-net  top, top-so-3    share  tile, tile-so-4   share  sum
-===  ===============  =====  ================  =====  =====
-VDD  0.84% (10.1 mV)  1.5%   0.06% (0.767 mV)  1.5%   0.91%
-VSS  0.86% (10.3 mV)  1.5%   0.07% (0.844 mV)  1.5%   0.93%
-===  ===============  =====  ================  =====  =====
+===  ===============================  =====  =================================  =====  =====
+net  top, top-so-3 of commit 3d3750d  share  tile, tile-so-4 of commit d9500ca  share  sum
+===  ===============================  =====  =================================  =====  =====
+VDD  0.84% (10.1 mV)                  1.5%   0.06% (0.767 mV)                   1.5%   0.91%
+VSS  0.86% (10.3 mV)                  1.5%   0.07% (0.844 mV)                   1.5%   0.93%
+===  ===============================  =====  =================================  =====  =====
 
 .. end of generated grid
 
@@ -287,18 +287,18 @@ The chip's own drop must be budgeted on top of these figures.
 
 .. generated power
 
-Sign-off's power in top-so-3, from the testbench's sustained workload
+Sign-off's power in top-so-3 of commit 3d3750d, from the testbench's sustained workload
 (``test=workload,seed=11``) in func mode at the ``typ_1p20V_25C`` corner. Each tile is
-counted at the power of its own run (tile-so-4):
+counted at the power of its own run (tile-so-4 of commit d9500ca):
 
-===============  ==========
-part             power (mW)
-===============  ==========
-top's own cells        93.4
-16 SRAMs              105.9
-4 tiles               142.8
-total, top-so-3       342.1
-===============  ==========
+=================================  ==========
+part                               power (mW)
+=================================  ==========
+top's own cells                          93.4
+16 SRAMs                                105.9
+4 tiles                                 142.8
+total, top-so-3 of commit 3d3750d       342.1
+=================================  ==========
 
 .. end of generated power
 

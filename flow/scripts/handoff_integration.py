@@ -61,7 +61,7 @@ def layers_section(top_report, tile_report, signoff_run, tile_run):
         if key not in top_report["figures"] or key not in tile_report["figures"]:
             sys.exit(f"the sign-off reports have no {key}")
         rows.append([layer, f"{top_report['figures'][key] / 1e3:,.1f}", f"{tile_report['figures'][key] / 1e3:,.1f}"])
-    lines = [f"Signal wire length by layer in mm, from sign-off's routing check ({signoff_run}, {tile_run}):", ""]
+    lines = [f"Signal wire length by layer in mm, from sign-off's routing check in {signoff_run} and {tile_run}:", ""]
     lines += table(["layer", "top", "each tile"], rows, ["<", ">", ">"])
     return lines
 
