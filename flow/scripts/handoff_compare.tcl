@@ -77,6 +77,11 @@ dict for {pin slacks} $flat {
     }
   }
 }
+foreach pin [dict keys $model] {
+  if {![dict exists $flat $pin]} {
+    lappend misses "$pin is in the model's slack only"
+  }
+}
 dict for {check pins} $only {
   lappend misses "[llength $pins] tile pins have a $check path in one view only ([lrange $pins 0 3])"
 }
