@@ -58,6 +58,7 @@ tile-cts-3    tile      clock tree       +0.245      0       +0.100  n/a       n
 tile-grt-2    tile      global route     +0.078      0       +0.097  0         n/a    389,815   f19d325
 tile-route-2  tile      GDS              n/a         n/a     n/a     0         0      389,842   f19d325
 tile-so-5     tile      sign-off, PASS   +0.229      0       +0.089  0         0      389,842   fd4d346
+handoff-1     both      hand-off views   -1.813      n/a     -0.080  n/a       n/a    n/a       7751665
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -102,6 +103,16 @@ with the SRAM columns in back-to-back pairs (``top_outline.rst``); top-grt-7
 keeps more of the grid's via stacks over the SRAMs than top-grt-6. top-route-6
 on that placement was stopped after a few minutes, when the tile of tile-so-5
 was ready, so that the top's route would use it.
+handoff-1 is ``make handoff`` on the tile of tile-so-4 and the top of
+top-route-5, with the scripts of commit 7751665: both levels' GDS,
+netlists, SPEF at three corners (equal to sign-off's parasitics but for the
+date line) and stand-alone SDC by mode, the tile's LEF and Liberty, which
+are committed in ``views/swm_tile`` and pass sign-off's rebuilt check (4 of 4),
+and the top's LEF. Its slack columns are the top's own worst paths when the
+hand-off views alone are timed with the tiles' Liberty models (make
+model-timing), 0.003 ns from flat timing. Across the tile boundaries the
+models differ from flat timing by up to 0.489 ns, which fails that check's
+0.1 ns margin (``signoff/pending``, integration notes).
 tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not
