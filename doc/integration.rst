@@ -312,35 +312,6 @@ Liberty are also committed in ``views/swm_tile`` by ``make handoff-commit``,
 and sign-off's rebuilt check holds them to the ones built from the present
 tile.
 
-<<<<<<< HEAD
-=========  ====================================================================
-view       content
-=========  ====================================================================
-GDS        the routed tile, streamed with the kit's layer map
-LEF        the tile's abstract, written from its routed database, with the
-           antenna areas of its signal pins
-Liberty    one per corner: ``slow_1p08V_125C``, ``typ_1p20V_25C``,
-           ``fast_1p32V_m40C``, each written in a session of its own
-netlist    synthesized, and final after routing
-SPEF       nominal, from the kit's extraction rules; sign-off scales its
-           capacitance by 1.12 for the slow corner and 0.88 for the fast one
-SDC        one per mode: ``func`` and ``shift``
-=========  ====================================================================
-
-The tile's abstract blocks Metal1 to Metal4 over the whole tile, except in the
-band between the ends of its Metal4 straps and its north edge, where only the
-tile's own wires block. A wire of the top that meets a link pin may end in that
-band. Each signal pin carries its antenna areas, counted from the routed tile
-and the kit's cell data. An input has the gate area that its net reaches
-inside the tile (``ANTENNAGATEAREA``) and the diffusion area of the
-``sg13g2_antennanp`` diode that the tile places beside it
-(``ANTENNADIFFAREA``). An output has the diffusion area of its driver. The
-top's antenna check and repair therefore count the tile's gates and diode on
-every net that enters a tile.
-
-The Liberty models are made for the tile only. Chip timing of the top reads
-its final netlist and SPEF together with the tile's models.
-=======
 =========  ===========  ===========  ============================================================
 view       tile         top          content
 =========  ===========  ===========  ============================================================
@@ -354,6 +325,17 @@ SPEF       yes          yes          slow, typical and fast, extracted once with
                                      fast corners, as sign-off extracts them
 SDC        yes          yes          ``func`` and ``shift``, stand-alone, every budget resolved
 =========  ===========  ===========  ============================================================
+
+The tile's abstract blocks Metal1 to Metal4 over the whole tile, except in the
+band between the ends of its Metal4 straps and its north edge, where only the
+tile's own wires block. A wire of the top that meets a link pin may end in that
+band. Each signal pin carries its antenna areas, counted from the routed tile
+and the kit's cell data. An input has the gate area that its net reaches
+inside the tile (``ANTENNAGATEAREA``) and the diffusion area of the
+``sg13g2_antennanp`` diode that the tile places beside it
+(``ANTENNADIFFAREA``). An output has the diffusion area of its driver. The
+top's antenna check and repair therefore count the tile's gates and diode on
+every net that enters a tile.
 
 Timing with the tile models
 ---------------------------
@@ -389,7 +371,6 @@ the top drives some tile pins over long wires with slews well over 1 ns and
 the clock pin of ``u_tile1`` with a slew several times that of the others.
 And one model serves both modes, so in functional mode ``rst_n`` carries the
 test mode's reset path to every flip-flop and reads far worse than flat.
->>>>>>> handoff
 
 Not covered
 -----------
