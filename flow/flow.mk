@@ -133,10 +133,11 @@ $(foreach corner,slow typ fast,$(eval $(call tile_view,$(corner),$(TILE_VIEWS)/s
 
 # Clock tree to GDS of a level that has been placed
 define routing
-.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-routed
+.PHONY: $(1)-cts $(1)-grt $(1)-route $(1)-eco $(1)-final $(1)-routed
 $(1)-cts: $(BUILD)/$(1)/cts.odb
 $(1)-grt: $(BUILD)/$(1)/grt.odb
 $(1)-route: $(BUILD)/$(1)/route.odb
+$(1)-eco: $(BUILD)/$(1)/eco.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-routed: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 
@@ -155,8 +156,19 @@ $(BUILD)/$(1)/route.odb: $(BUILD)/$(1)/grt.odb FORCE
 	  $(wildcard flow/$(1)/route_settings.tcl) -- \
 	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/route.tcl
 
+# ECO on the routed database of a level with ECO settings. Any other level
+# passes its route on unchanged, so that the signed-off tile stays as it is.
+$(BUILD)/$(1)/eco.odb: $(BUILD)/$(1)/route.odb FORCE
+ifneq ($(wildcard flow/$(1)/eco_settings.tcl),)
+	@$(STAGE) $$@ $(BUILD)/$(1)/logs/eco.log $$< $$(STAGE_TCL_$(1)) flow/scripts/eco.tcl flow/$(1)/eco_settings.tcl \
+	  $(wildcard flow/$(1)/grt_settings.tcl flow/$(1)/route_settings.tcl) $(PLATFORM_DIR)/rcx_patterns.rules -- \
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/eco.tcl
+else
+	@$(STAGE) $$@ $(BUILD)/$(1)/logs/eco.log $$< -- cp $$< $$@
+endif
+
 # The database, DEF and netlist of the final stage are written together
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/route.odb FORCE
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/final.log $$< $$(STAGE_TCL_$(1)) flow/scripts/final.tcl -- \
 	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/final.tcl
 

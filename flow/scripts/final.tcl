@@ -2,7 +2,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-open_stage $out_dir/route.odb
+open_stage $out_dir/eco.odb
 
 filler_placement $fill_cells
 if {[check_placement -verbose] > 0} {

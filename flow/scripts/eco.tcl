@@ -1,0 +1,346 @@
+# ECO stage: timing and electrical repair on the routed database, then routing of the changed nets
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+open_stage $out_dir/route.odb
+set_propagated_clock [all_clocks]
+source $level_dir/eco_settings.tcl
+
+set block [ord::get_db_block]
+set start [clock seconds]
+file mkdir $out_dir/reports
+
+# Router markers of the detailed route
+set markers_before -1
+foreach category [$block getMarkerCategories] {
+  if {[$category getName] eq "DRC"} {
+    set markers_before [$category getMarkerCount]
+  }
+}
+if {$markers_before < 0} {
+  error "eco: route.odb holds no DRC markers of the detailed router"
+}
+puts "eco: $markers_before router markers in route.odb"
+
+# Nets named like an instance
+# The SPEF reader takes a node of such a net for a pin of the instance and
+# drops it (STA-1652), so these nets take the suffix of the final stage first.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set suffix 0
+  while {[$block findNet "${name}_net$suffix"] ne "NULL" || [$block findInst "${name}_net$suffix"] ne "NULL"} {
+    incr suffix
+  }
+  $net rename "${name}_net$suffix"
+  incr renamed
+}
+puts "eco: $renamed nets renamed apart from the instances of the same name"
+
+# Extracted parasitics
+# The resizer estimates the nets that it changes from placement, and every
+# other net keeps its extracted values, which are read after the estimate.
+define_process_corner -ext_model_index 0 X
+proc read_extracted_parasitics {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  set applied 1.0
+  foreach {corner scale} $::extraction_scale {
+    adjust_rc -cc_factor [expr {$scale / $applied}] -gndc_factor [expr {$scale / $applied}]
+    set applied $scale
+    set spef $::out_dir/eco_${name}_$corner.spef
+    write_spef $spef
+    read_spef -corner $corner $spef
+    file delete $spef
+  }
+}
+
+# Setup in functional mode holds the test straps as the constraints do
+proc hold_test_straps {held} {
+  if {$held} {
+    set_case_analysis 0 [get_ports scan_en]
+  } else {
+    unset_case_analysis [get_ports scan_en]
+  }
+}
+
+proc report_eco_timing {name} {
+  hold_test_straps 1
+  stage_summary "eco $name, functional"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  hold_test_straps 0
+  stage_summary "eco $name, test straps free"
+}
+
+proc net_connections {} {
+  set connections [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set connections [$net getName] [lsort $pins]
+  }
+  return $connections
+}
+
+proc instance_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+estimate_parasitics -placement
+read_extracted_parasitics before
+report_eco_timing before
+set connections_before [net_connections]
+set masters_before [instance_masters]
+
+# Hold buffers no longer needed
+proc min_arrival {pin edge} {
+  get_property [get_pins $pin] arrival_min_$edge
+}
+
+hold_test_straps 1
+set candidates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $eco_hold_cells} continue
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$inst getName]/[[$iterm getMTerm] getName]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set slack [get_property [get_pins $output] slack_max]
+  if {[string is double -strict $slack] && $slack < $eco_setup_margin} {
+    lappend candidates [list $slack [$inst getName] $input $output]
+  }
+}
+
+hold_test_straps 0
+set removed {}
+foreach candidate [lsort -real -index 0 $candidates] {
+  lassign $candidate setup name input output
+  set hold [get_property [get_pins $output] slack_min]
+  if {![string is double -strict $hold]} continue
+  set delay [expr {max([min_arrival $output rise] - [min_arrival $input rise], \
+    [min_arrival $output fall] - [min_arrival $input fall])}]
+  if {$hold - $delay < $eco_hold_margin} continue
+  # remove_buffers strips every buffer when its list is empty, so it gets exactly one
+  set cells [get_cells $name]
+  if {[llength $cells] != 1} {
+    error "eco: hold buffer $name not found"
+  }
+  remove_buffers $cells
+  lappend removed $name
+}
+puts "eco: [llength $removed] of [llength $candidates] hold buffers on failing setup paths removed"
+
+# Slew, capacitance and fanout
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
+
+# Clock drivers over the fanout limit
+# The tree's root can end up with more sinks than the kit allows. Each such
+# driver gets copies on its own input net, each taking a share of the sinks
+# in order of x, so every sink keeps the same depth in the tree.
+set split_drivers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+    }
+  }
+  if {$driver eq "NULL" || [llength $sinks] <= $clock_max_fanout} continue
+  set driver_inst [$driver getInst]
+  set input_net NULL
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input_mterm [[$iterm getMTerm] getName]
+      set input_net [$iterm getNet]
+    }
+  }
+  set groups [expr {int(ceil([llength $sinks] / double($clock_max_fanout)))}]
+  set share [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set sinks [lsort -integer -index 0 $sinks]
+  for {set group 1} {$group < $groups} {incr group} {
+    set name "[$driver_inst getName]_split$group"
+    set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block "${name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm $input_mterm] connect $input_net
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    set xs 0
+    set ys 0
+    set members [lrange $sinks [expr {$group * $share}] [expr {($group + 1) * $share - 1}]]
+    foreach member $members {
+      set iterm [lindex $member 1]
+      lassign [[$iterm getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+    $copy setPlacementStatus PLACED
+    incr split_drivers
+  }
+}
+global_connect
+puts "eco: $split_drivers clock driver copies added for the fanout limit"
+
+# Setup with the straps held, hold with them free
+hold_test_straps 1
+repair_timing -setup -setup_margin $eco_setup_margin -verbose
+hold_test_straps 0
+repair_timing -hold -setup_margin 0 -hold_margin $eco_hold_margin -verbose
+
+# Remaining hold misses
+# repair_timing can leave a few endpoints behind (RSZ-0064), so each gets a
+# delay cell in front of its own pin where its setup slack allows.
+set delay_cells 0
+set skipped {}
+for {set round 0} {$round < $eco_delay_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+  if {[llength $ends] == 0} break
+  foreach end $ends {
+    set pin [$end pin]
+    set pin_name [get_full_name $pin]
+    set net [get_nets -of_objects $pin]
+    set setup [get_property $pin slack_max]
+    if {[llength $net] != 1 || ([string is double -strict $setup] && $setup < $eco_delay_setup_slack)} {
+      dict set skipped $pin_name 1
+      continue
+    }
+    if {[catch {insert_buffer -buffer_cell $eco_delay_cell -net [get_full_name $net] -load_pins $pin_name \
+      -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells} message]} {
+      puts "eco: no delay cell for $pin_name: $message"
+      dict set skipped $pin_name 1
+      continue
+    }
+    incr delay_cells
+  }
+}
+puts "eco: $delay_cells delay cells inserted, [dict size $skipped] hold endpoints left as they were"
+
+# Placement of new and resized cells
+# Every cell that the ECO did not change is locked, so that legalization
+# moves only the new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[check_placement -verbose] > 0} {
+  error "eco: placement after the ECO is not legal"
+}
+
+# Nets whose pins changed or moved lose their wires
+set connections_after [net_connections]
+set touched {}
+dict for {name pins} $connections_after {
+  if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq $pins} continue
+  lappend touched $name
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $touched] nets to route again"
+
+# Global route
+# global_route -start_incremental stops on this database with GRT-0703,
+# because the guides that it holds predate the antenna diodes of the route
+# stage. A whole global route with the level's own settings, Metal5 bands over
+# the macros included, gives every net a guide again, and the detailed router
+# keeps the wires of the nets that the ECO left alone.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+set grt_extra_args {}
+if {[file exists $level_dir/grt_settings.tcl]} {
+  source $level_dir/grt_settings.tcl
+}
+global_route_over_blocks -congestion_report_file $out_dir/reports/eco_congestion.rpt {*}$grt_extra_args
+
+# Detailed routing
+if {[file exists $level_dir/route_settings.tcl]} {
+  source $level_dir/route_settings.tcl
+}
+set route_args [list -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1]
+detailed_route {*}$route_args
+
+set round 0
+while {[check_antennas] > 0 && $round < $eco_antenna_rounds} {
+  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  detailed_route {*}$route_args
+  incr round
+}
+set antennas [check_antennas -report_file $out_dir/reports/eco_antennas.rpt]
+set markers_after [drt::detailed_route_num_drvs]
+
+filler_placement $fill_cells
+if {[check_placement -verbose] > 0} {
+  error "eco: placement after fill is not legal"
+}
+global_connect
+
+# Changes and slack after
+estimate_parasitics -placement
+read_extracted_parasitics after
+report_eco_timing after
+
+set masters_after [instance_masters]
+set channel [open $out_dir/reports/eco.rpt w]
+set counts [dict create removed 0 added 0 resized 0]
+dict for {name master} $masters_before {
+  if {![dict exists $masters_after $name]} {
+    puts $channel "removed $name $master"
+    dict incr counts removed
+  } elseif {[dict get $masters_after $name] ne $master} {
+    puts $channel "resized $name $master [dict get $masters_after $name]"
+    dict incr counts resized
+  }
+}
+dict for {name master} $masters_after {
+  if {![dict exists $masters_before $name] && $master ni $fill_cells} {
+    puts $channel "added $name $master"
+    dict incr counts added
+  }
+}
+foreach name $touched {
+  puts $channel "rerouted $name"
+}
+close $channel
+puts [format "eco: %d cells removed, %d added, %d resized, %d nets routed again" \
+  [dict get $counts removed] [dict get $counts added] [dict get $counts resized] [llength $touched]]
+puts "eco: router markers $markers_before before, $markers_after after; $antennas nets over the antenna rules"
+puts [format "eco: %.0f minutes" [expr {([clock seconds] - $start) / 60.0}]]
+
+if {$markers_after > $markers_before || ![design_is_routed -verbose]} {
+  write_db $out_dir/eco_failed.odb
+  error "eco: the route is worse than before the ECO; its database is eco_failed.odb"
+}
+write_db $out_dir/eco.odb
