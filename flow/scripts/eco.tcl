@@ -39,20 +39,22 @@ foreach net [$block getNets] {
 puts "eco: $renamed nets renamed apart from the instances of the same name"
 
 # Extracted parasitics
-# The resizer estimates the nets that it changes from placement, and every
-# other net keeps its extracted values, which are read after the estimate.
-define_process_corner -ext_model_index 0 X
+# Extraction runs in a session of its own on a copy of the database, because
+# it rewrites the wires in an order that the detailed router then reads as
+# non-orthogonal (DRT-1010 on 103 nets). The resizer estimates the nets that
+# it changes from placement, and every other net keeps its extracted values,
+# which are read after the estimate.
+set script_dir [file dirname [info script]]
 proc read_extracted_parasitics {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  set applied 1.0
+  set prefix $::out_dir/eco_$name
+  write_db $prefix.odb
+  exec env ECO_DB=$prefix.odb SPEF_PREFIX=$prefix EXTRACTION_SCALE=$::extraction_scale \
+    openroad -no_init -exit -threads $::env(THREADS) $::script_dir/eco_parasitics.tcl >@ stdout 2>@ stderr
   foreach {corner scale} $::extraction_scale {
-    adjust_rc -cc_factor [expr {$scale / $applied}] -gndc_factor [expr {$scale / $applied}]
-    set applied $scale
-    set spef $::out_dir/eco_${name}_$corner.spef
-    write_spef $spef
-    read_spef -corner $corner $spef
-    file delete $spef
+    read_spef -corner $corner ${prefix}_$corner.spef
+    file delete ${prefix}_$corner.spef
   }
+  file delete $prefix.odb
 }
 
 # Setup in functional mode holds the test straps as the constraints do
