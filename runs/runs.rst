@@ -46,6 +46,10 @@ top-route-4   top       detailed route   n/a         n/a     n/a     319       n
 top-route-5   top       detailed route   n/a         n/a     n/a     889       n/a    n/a       d2ed9eb
 top-so-2      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   99ea6d5
 top-so-3      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   3d3750d
+top-eco-1     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n/a    823,774   n/a
+top-eco-2     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n/a    823,774   3ff5881
+top-eco-3     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n/a    823,774   n/a
+top-eco-4     top       ECO, stopped     -1.796      -22.55  -0.103  501       n/a    823,774   c23a1e9
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -80,6 +84,10 @@ column the kit's deck, and its record is ``top_signoff.rst``. top-so-3 is the
 same layout run again with ``--record`` after the pending rows were brought
 up to date and the unread AHB-Lite attributes listed: 24 checks pass, six are
 open, and record failed only on its own pending row, which is now gone.
+top-eco-1 to top-eco-4 are runs of the ECO stage on top-route-5's database;
+their slack is the stage's own extraction before any change, and the
+overflow column of top-eco-4 holds the router's markers after its eighth
+iteration, when the run was stopped (record ``top_eco.rst``).
 tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not
@@ -97,3 +105,4 @@ Records
 - ``bench_reset_phase.rst``: the egress frame start after a compute reset
 - ``top_placement.rst``: the top's outline, its reset and scan-enable trees and its congestion
 - ``top_routing.rst``: the global router over hardened blocks, the top's clock tree, the SRAM clocks and the spine height
+- ``top_eco.rst``: the ECO stage on the routed top, its stops and its repairs

@@ -92,6 +92,23 @@ the 0.05 ns margin and mended them with 19 delay cells. No endpoint was left
 for the per-pin delay cells. The fabric clock's root buffer now drives 8
 leaf buffers and its copy the other 8.
 
+Routing in top-eco-4
+--------------------
+
+The whole global route took the 727 changed nets, and the detailed router
+kept every other net's wires: its first iteration found 3,454 violations,
+against 16,986 when the route stage routed the whole top, and each later
+iteration took one to two minutes on three threads::
+
+    iteration   0      1     2     3     4     5     6     7
+    markers     3,454  933   795   538   514   501   501   501
+
+That is already below the 889 markers that ``route.odb`` holds. The run had
+not finished its ten iterations, the antenna round that follows and the
+extraction after the changes when we had to stop it, so top-eco-4 gives no
+slack after the ECO, no antenna count and no ``eco.odb``. Its slack before
+and its repairs are the figures above.
+
 Open
 ----
 
@@ -101,4 +118,7 @@ Open
   hold endpoint are not exercised by this layout. The stage's end check
   has been seen to fail only on a database without router markers
   (``grt.odb`` given as ``route.odb``), not on a route that got worse.
-- No sign-off run has been made on an ECO'd top.
+- No run of the stage has ended yet, so there is no slack after the ECO,
+  no antenna figure and no sign-off run on an ECO'd top. The final stage
+  reads ``eco.odb`` and has been run only for the tile, whose final.odb,
+  final.def, final.v and GDS came out the same byte for byte.
