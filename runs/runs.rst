@@ -59,6 +59,10 @@ tile-grt-2    tile      global route     +0.078      0       +0.097  0         n
 tile-route-2  tile      GDS              n/a         n/a     n/a     0         0      389,842   f19d325
 tile-so-5     tile      sign-off, PASS   +0.229      0       +0.089  0         0      389,842   fd4d346
 handoff-1     both      hand-off views   -1.813      n/a     -0.080  n/a       n/a    n/a       7751665
+top-eco-1     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n/a    823,774   n/a
+top-eco-2     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n/a    823,774   3ff5881
+top-eco-3     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n/a    823,774   n/a
+top-eco-4     top       ECO, stopped     -1.796      -22.55  -0.103  501       n/a    823,774   c23a1e9
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -113,6 +117,10 @@ hand-off views alone are timed with the tiles' Liberty models (make
 model-timing), 0.003 ns from flat timing. Across the tile boundaries the
 models differ from flat timing by up to 0.489 ns, which fails that check's
 0.1 ns margin (``signoff/pending``, integration notes).
+top-eco-1 to top-eco-4 are runs of the ECO stage on top-route-5's database;
+their slack is the stage's own extraction before any change, and the
+overflow column of top-eco-4 holds the router's markers after its eighth
+iteration, when the run was stopped (record ``top_eco.rst``).
 tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not
@@ -132,3 +140,4 @@ Records
 - ``top_placement.rst``: the top's outline, its reset and scan-enable trees and its congestion
 - ``top_outline.rst``: the SRAMs in back-to-back pairs on the fixed outline
 - ``top_routing.rst``: the global router over hardened blocks, the top's clock tree, the SRAM clocks and the spine height
+- ``top_eco.rst``: the ECO stage on the routed top, its stops and its repairs
