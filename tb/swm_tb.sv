@@ -131,6 +131,7 @@ module swm_tb;
   int max_errors;
   bit check_on;
   bit clk_run;
+  bit fclk_run;
 
   // Time keeping
   longint cyc;
@@ -143,6 +144,8 @@ module swm_tb;
   longint reset_end_cyc;
   int rst_fedges;
   int frst_fedges;
+  real release_at;
+  bit release_known;
 
   // Traffic settings
   bit tr_on [4];
@@ -194,6 +197,10 @@ module swm_tb;
   longint skip_until;
   longint align_maybe_until;
 
+  // Register writes cut by a fabric reset, in doubt until read back
+  bit delay_cut [4];
+  bit ref_cut;
+
   // Frame phase at the reference input
   bit theta_known;
   int theta_prev;
@@ -217,6 +224,7 @@ module swm_tb;
   longint al_clear_end [4];
   longint al_last_any [4];
   longint al_sure_first [4];
+  longint al_clear_before [4];
 
   // Frame being checked at the egress
   bit fr_open;
@@ -314,6 +322,11 @@ module swm_tb;
   // port when rst_n rises is registered at the next edge
   always @(posedge rst_n) begin
     taken_from = test_mode ? cyc : cyc + 2;
+
+    // Unless the model has sampled this cycle's ports already
+    if (test_mode && !clk) begin
+      hist_taken[ring(cyc)] = 1'b1;
+    end
     rst_rise_cyc = cyc;
     rst_fedges = 0;
   end
@@ -442,9 +455,11 @@ module swm_tb;
     end
     m_ref = 0;
     ref_window = 1'b0;
+    ref_cut = 1'b0;
     for (int p = 0; p < port_count; p++) begin
       m_delay[p] = 0;
       delay_window[p] = 1'b0;
+      delay_cut[p] = 1'b0;
       al_clear_start[p] = cyc;
       al_clear_end[p] = cyc;
       al_last_any[p] = LONG_AGO;
@@ -868,7 +883,8 @@ module swm_tb;
         first_in_cycle = n;
       end
     end
-    hist_taken[r] = rst_n && !rst_hit && n >= taken_from;
+    // In test mode the sample of the cycle in which rst_n rises is taken at the next edge
+    hist_taken[r] = rst_n && n >= taken_from && (!rst_hit || test_mode);
     hist_epoch[r] = epoch;
     hist_byp_data[r] = byp_in_data;
     hist_byp_valid[r] = byp_in_valid;
@@ -1106,6 +1122,7 @@ module swm_tb;
     if (addr == ADDR_STATUS) begin
       for (int p = 0; p < port_count; p++) begin
         if (data[4+p]) begin
+          al_clear_before[p] = al_clear_start[p];
           al_clear_start[p] = cyc;
           al_clear_end[p] = NEVER;
           al_sure_first[p] = NEVER;
@@ -1135,6 +1152,9 @@ module swm_tb;
       return;
     end
     okay = (x_resp[i] == RESP_OKAY) && x_frst_edge[i] > 2;
+    // A write cut by a fabric reset is made completely or not at all. Stores, DELAY and CONTROL
+    // stay in doubt until read back; a cut SWAP leaves the old and the new map allowed until a
+    // frame shows which one is active.
     if (x_resp[i] == RESP_CUT) begin
       if (is_store(addr)) begin
         logic [31:0] value;
@@ -1142,8 +1162,24 @@ module swm_tb;
         bit amb;
         store_get(addr, value, alt, amb);
         store_set(addr, value, data, 1'b1);
-      end else begin
-        fail("testbench: a fabric reset cut a register write");
+      end
+      if (addr == ADDR_CONTROL && ref_window && ref_end == NEVER) begin
+        ref_cut = 1'b1;
+      end
+      if (addr >= ADDR_DELAY && addr < 16'h0020) begin
+        int p;
+        p = (addr - ADDR_DELAY) / 4;
+        if (delay_window[p] && delay_end[p] == NEVER) begin
+          delay_cut[p] = 1'b1;
+        end
+      end
+      if (addr == ADDR_STATUS) begin
+        for (int p = 0; p < port_count; p++) begin
+          if (data[4+p] && al_clear_end[p] == NEVER) begin
+            al_clear_start[p] = al_clear_before[p];
+            al_clear_end[p] = cyc;
+          end
+        end
       end
       return;
     end
@@ -1191,6 +1227,36 @@ module swm_tb;
         end
       end
     end
+  endfunction
+
+  // Read-back of a DELAY or CONTROL write that a fabric reset cut: either value is right, and the
+  // one read settles the model
+  function automatic bit resolve_cut(logic [15:0] addr, logic [31:0] value, longint t1);
+    if (addr == ADDR_CONTROL && ref_cut) begin
+      if (value != 32'(ref_old) && value != 32'(ref_new)) begin
+        fail($sformatf("read CONTROL after a cut write: got 0x%08h, expected %0d or %0d", value, ref_old, ref_new));
+      end
+      m_ref = int'(value[1:0]);
+      ref_cut = 1'b0;
+      ref_end = t1;
+      close_skip(t1);
+      return 1'b1;
+    end
+    if (addr >= ADDR_DELAY && addr < 16'h0020 && delay_cut[(addr - ADDR_DELAY) / 4]) begin
+      int p;
+      p = (addr - ADDR_DELAY) / 4;
+      if (value != 32'(delay_old[p]) && value != 32'(m_delay[p])) begin
+        fail($sformatf("read DELAY%0d after a cut write: got 0x%08h, expected %0d or %0d", p, value, delay_old[p], m_delay[p]));
+      end
+      m_delay[p] = int'(value[7:0]);
+      delay_cut[p] = 1'b0;
+      delay_end[p] = t1;
+      if (skip_until == NEVER) begin
+        close_skip(t1);
+      end
+      return 1'b1;
+    end
+    return 1'b0;
   endfunction
 
   // Response and read data against the rules of the configuration port
@@ -1241,6 +1307,9 @@ module swm_tb;
       if (!cut && x_epoch1[i] == epoch) begin
         check_status(x_rdata[i], x_t0[i], x_t1[i]);
       end
+      return;
+    end
+    if (!cut && x_epoch1[i] == epoch && resolve_cut(addr, x_rdata[i], x_t1[i])) begin
       return;
     end
     want = (cut || x_epoch1[i] != epoch) ? x_pre[i] : model_read(addr);
@@ -2136,39 +2205,40 @@ module swm_tb;
   // ---------------------------------------------------------------------------
   // Resets cut into transfers
 
-  // A start state drawn at random: delays, reference port, pending words and maybe a swap
-  task automatic random_state(int kind);
-    if (kind != 1) begin
-      for (int i = 0; i < 2; i++) begin
-        reg_write(16'(ADDR_DELAY + 4 * rand_range(0, 3)), 32'(rand_range(1, 60)));
-      end
-      if ($urandom_range(1)) begin
-        reg_write(ADDR_CONTROL, 32'(rand_range(0, 3)));
-      end
-      for (int i = 0; i < 3; i++) begin
-        reg_write(random_store_addr(), $urandom());
-      end
-      if ($urandom_range(1)) begin
-        swap_maps();
-      end
-    end else begin
-      reg_write(random_store_addr(), $urandom());
+  // A start state drawn at random: a delay, the reference port, a pending word, and often a swap
+  // still in progress, so that a store or SWAP write meets wait states when the reset comes
+  task automatic random_state();
+    if ($urandom_range(1)) begin
+      reg_write(16'(ADDR_DELAY + 4 * rand_range(0, 3)), 32'(rand_range(1, 60)));
+    end
+    if ($urandom_range(3) == 0) begin
+      reg_write(ADDR_CONTROL, 32'(rand_range(0, 3)));
+    end
+    reg_write(random_store_addr(), $urandom());
+    if ($urandom_range(1)) begin
+      swap_maps();
     end
   endtask
 
   // A register or store word that reads back non-zero, or a new value for it
-  task automatic pick_target(int kind, bit write, output logic [15:0] addr, output logic [31:0] data);
+  task automatic pick_target(bit write, output logic [15:0] addr, output logic [31:0] data);
     int choice;
-    choice = (kind == 1) ? 2 : rand_range(0, 2);
-    if (choice == 0) begin
+    choice = rand_range(0, 5);
+    if (choice <= 1) begin
       addr = 16'(ADDR_DELAY + 4 * rand_range(0, 3));
       data = 32'(rand_range(1, 255));
-    end else if (choice == 1) begin
+    end else if (choice == 2) begin
       addr = ADDR_CONTROL;
       data = 32'(rand_range(1, 3));
-    end else begin
+    end else if (choice <= 4 || !write) begin
       addr = random_store_addr();
       data = $urandom() | 32'h1;
+    end else if ($urandom_range(1)) begin
+      addr = ADDR_SWAP;
+      data = 32'h1;
+    end else begin
+      addr = ADDR_STATUS;
+      data = 32'hF0;
     end
     if (!write) begin
       if (model_read(addr) == 32'h0) begin
@@ -2177,26 +2247,56 @@ module swm_tb;
     end
   endtask
 
-  task automatic pulse_resets(int kind, real t, bit frame_start);
+  // One reset port low from time t for the minimum length plus extra_ns
+  task automatic pulse_one(bit compute, real t, real extra_ns);
     wait_until(clear_of_edges(t));
-    reset_start_cyc = cyc;
-    if (kind != 1) begin
+    if (compute) begin
       rst_n = 1'b0;
-    end
-    if (kind != 0) begin
-      frst_n = 1'b0;
-    end
-    if (kind != 1) begin
       #0.05;
       check_cleared("as rst_n falls");
+    end else begin
+      frst_n = 1'b0;
     end
-    wait_until(clear_of_edges($realtime + RESET_MIN_NS));
-    rst_n = 1'b1;
-    frst_n = 1'b1;
+    release_at = clear_of_edges($realtime + RESET_MIN_NS + extra_ns);
+    release_known = 1'b1;
+    wait_until(release_at);
+    if (compute) begin
+      rst_n = 1'b1;
+    end else begin
+      frst_n = 1'b1;
+    end
+  endtask
+
+  // Resets of the given kind from time t. Both resets either fall and rise together, or
+  // overlap: the second falls up to 50 ns after the first, and either may rise first.
+  task automatic pulse_resets(int kind, real t, bit frame_start, bit overlap);
+    real delay_ns [2];
+    real extra_ns [2];
+    bit compute_first;
+    compute_first = $urandom_range(1);
+    for (int i = 0; i < 2; i++) begin
+      delay_ns[i] = 0.0;
+      extra_ns[i] = 0.0;
+    end
+    if (kind == 2 && overlap) begin
+      delay_ns[compute_first ? 1 : 0] = 5.0 + real'($urandom_range(45));
+      extra_ns[0] = real'($urandom_range(40));
+      extra_ns[1] = real'($urandom_range(40));
+    end
+    wait_until(clear_of_edges(t));
+    reset_start_cyc = cyc;
+    fork
+      if (kind != 1) begin
+        pulse_one(1'b1, $realtime + delay_ns[0], extra_ns[0]);
+      end
+      if (kind != 0) begin
+        pulse_one(1'b0, $realtime + delay_ns[1], extra_ns[1]);
+      end
+    join
     reset_end_cyc = cyc;
     #0.05;
 
-    // Reference port frame start in the first cycle that the ingress ports take
+    // Reference port frame start in the last cycle that the ingress ports do not take
     if (kind != 1 && frame_start) begin
       tr_offset[0] = int'((rst_rise_cyc + 1) % SLOTS);
       tr_force_cycle[0] = rst_rise_cyc + 1;
@@ -2206,7 +2306,8 @@ module swm_tb;
   endtask
 
   // First access after the reset, with its address phase on the given fclk edge after the release
-  task automatic access_after_reset(int kind, int edge_no, output bit on_time);
+  // of the reset that the slave sees. It returns the edge that it reached.
+  task automatic access_after_reset(int kind, int edge_no, output int edge_hit);
     logic [15:0] addr;
     logic [31:0] data;
     logic [31:0] rdata;
@@ -2215,16 +2316,36 @@ module swm_tb;
     write = $urandom_range(1);
     addr = (kind == 1) ? random_store_addr() : (write ? 16'(ADDR_DELAY + 4 * rand_range(0, 3)) : ADDR_ID);
     data = $urandom() & (is_store(addr) ? 32'hFFFF_FFFF : 32'hFF);
-    on_time = (kind == 1 ? frst_fedges : rst_fedges) <= edge_no - 2;
-    $display("[%s] access after the reset: %s 0x%04h, %0d fclk edges since the release, aiming at edge %0d", test_name,
-             write ? "write" : "read", addr, kind == 1 ? frst_fedges : rst_fedges, edge_no);
-    while ((kind == 1 ? frst_fedges : rst_fedges) < edge_no - 2) begin
+
+    // The master leaves a fabric reset with the slave and presents nothing before the slave's first edge
+    while ((kind == 1 ? frst_fedges : rst_fedges) < edge_no - 2 || (kind == 2 && frst_fedges < 1)) begin
       @(posedge fclk);
+      #0.01;
     end
     access(write, addr, data, 3'd2, rdata, resp);
+    edge_hit = (kind == 1) ? x_frst_edge[0] : x_rst_edge[0];
+    $display("[%s] access after the reset: %s 0x%04h on fclk edge %0d after the release, %s", test_name,
+             write ? "write" : "read", addr, edge_hit, resp == RESP_OKAY ? "OKAY" : "ERROR");
     if (write) begin
       reg_check(addr);
     end
+  endtask
+
+  // Access with its address phase on the first fclk edge after rst_n rises, started half a cycle
+  // before the last fclk edge of the reset
+  task automatic access_at_release(output int edge_hit);
+    real first_edge;
+    real last_edge;
+    logic [31:0] rdata;
+    int resp;
+    wait (release_known);
+    first_edge = fclk_offset + FCLK_PERIOD / 2.0;
+    last_edge = first_edge + FCLK_PERIOD * $floor((release_at - first_edge) / FCLK_PERIOD);
+    wait_until(last_edge - FCLK_PERIOD / 2.0 + 0.5);
+    access(1'b0, ADDR_CONTROL, 32'h0, 3'd2, rdata, resp);
+    edge_hit = x_rst_edge[0];
+    $display("[%s] access at the release: read 0x0004 on fclk edge %0d after the release, %s", test_name,
+             edge_hit, resp == RESP_OKAY ? "OKAY" : "ERROR");
   endtask
 
   // Full maps on every lane, so that every data register of the path carries samples
@@ -2241,7 +2362,7 @@ module swm_tb;
   task automatic reset_in_traffic();
     for (int i = 0; i < 2; i++) begin
       fill_lanes();
-      pulse_resets(0, $realtime + clk_period * real'($urandom_range(1000)) / 1000.0, 1'b0);
+      pulse_resets(0, $realtime + clk_period * real'($urandom_range(1000)) / 1000.0, 1'b0, 1'b0);
       wait_clk(SWITCH_LATENCY + 8);
     end
     tr_extreme = 1'b0;
@@ -2320,7 +2441,7 @@ module swm_tb;
     string seen;
     stop_traffic();
     wait_clk(rand_range(0, 2 * SLOTS));
-    pulse_resets(kind, $realtime + clk_period * real'($urandom_range(1000)) / 1000.0, 1'b0);
+    pulse_resets(kind, $realtime + clk_period * real'($urandom_range(1000)) / 1000.0, 1'b0, 1'b0);
     first_out = taken_from + FEED_LATENCY + SWITCH_LATENCY;
     wait_clk(int'(first_out - cyc) + 3 * SLOTS + 2);
     first = -1;
@@ -2359,12 +2480,16 @@ module swm_tb;
     end
   endtask
 
+  // Resets at their minimum length from every clk cycle of a transfer, for reads and writes, each
+  // followed by an access on an fclk edge chosen in turn from the first after the release
   task automatic test_reset(int kind);
     int length;
-    int hits [6];
+    int steps;
+    int hits [5];
+    int edges [$];
+    int turn;
     logic [31:0] rdata;
     int resp;
-    int edges [2];
 
     if (kind == 0) begin
       reset_in_traffic();
@@ -2379,62 +2504,88 @@ module swm_tb;
     start_traffic(90);
     access(1'b0, ADDR_ID, 32'h0, 3'd2, rdata, resp);
     length = x_fcycles[0];
-    $display("[%s] a read takes %0d fclk cycles", test_name, length);
-    edges[0] = (kind == 1) ? 2 : ((kind == 0) ? 2 : 3);
-    edges[1] = (kind == 1) ? 3 : 4;
-    for (int i = 0; i < 6; i++) begin
-      hits[i] = 0;
+    steps = int'($ceil(real'(length + 3) * FCLK_PERIOD / clk_period));
+    $display("[%s] a read takes %0d fclk cycles, so resets start in %0d clk cycles around it", test_name, length, steps);
+    if (kind == 0) begin
+      edges = '{1, 2, 3, 4};
+    end else if (kind == 1) begin
+      edges = '{2, 3, 4};
+    end else begin
+      edges = '{3, 4};
+    end
+    for (int e = 0; e < 5; e++) begin
+      hits[e] = 0;
     end
 
-    for (int offset = -1; offset <= length + 1; offset++) begin
-      for (int write = 0; write < 2; write++) begin
+    turn = 0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int step = 0; step < steps; step++) begin
         logic [15:0] addr;
         logic [31:0] data;
-        real frac;
-        bit on_time;
+        real start_ns;
+        bit write;
         int edge_no;
-        random_state(kind);
-        pick_target(kind, write, addr, data);
+        int edge_hit;
+        int cut_resp;
+        longint cut_t0;
+        longint cut_t1;
+        write = (step + pass) % 2;
+        edge_no = edges[turn % edges.size()];
+        turn++;
+        random_state();
+        pick_target(write, addr, data);
         wait_clk(rand_range(0, 8));
-        frac = 0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0;
+        start_ns = (real'(step) + 0.05 + 0.9 * real'($urandom_range(1000)) / 1000.0) * clk_period;
         xn = 1;
         xfer_set(0, write, addr, data, 3'd2);
+        release_known = 1'b0;
+        edge_hit = -1;
         fork
           begin
             serve(0);
+            cut_resp = x_resp[0];
+            cut_t0 = x_t0[0];
+            cut_t1 = x_t1[0];
+            if (edge_no == 1) begin
+              access_at_release(edge_hit);
+            end
           end
           begin
             @(posedge fclk);
-            pulse_resets(kind, $realtime + (offset + 1 + frac) * FCLK_PERIOD, 1'($urandom_range(1)));
+            pulse_resets(kind, $realtime + start_ns, 1'($urandom_range(1)), 1'($urandom_range(1)));
           end
         join
 
-        if (x_resp[0] == RESP_OKAY || x_resp[0] == RESP_ERROR) begin
-          $display("[%s] offset %0d: %s 0x%04h from cycle %0d, %s in cycle %0d, reset in cycles %0d to %0d",
-                   test_name, offset, write ? "write" : "read", addr, x_t0[0], x_resp[0] == RESP_OKAY ? "OKAY" : "ERROR",
-                   x_t1[0], reset_start_cyc, reset_end_cyc);
+        if (cut_resp == RESP_OKAY || cut_resp == RESP_ERROR) begin
+          $display("[%s] step %0d: %s 0x%04h from cycle %0d, %s in cycle %0d, reset in cycles %0d to %0d",
+                   test_name, step, write ? "write" : "read", addr, cut_t0, cut_resp == RESP_OKAY ? "OKAY" : "ERROR",
+                   cut_t1, reset_start_cyc, reset_end_cyc);
         end else begin
-          $display("[%s] offset %0d: %s 0x%04h cut by the reset in cycles %0d to %0d",
-                   test_name, offset, write ? "write" : "read", addr, reset_start_cyc, reset_end_cyc);
+          $display("[%s] step %0d: %s 0x%04h cut by the reset in cycles %0d to %0d",
+                   test_name, step, write ? "write" : "read", addr, reset_start_cyc, reset_end_cyc);
         end
-        edge_no = edges[(offset + write + 2) % 2];
-        access_after_reset(kind, edge_no, on_time);
-        if (on_time) begin
-          hits[edge_no]++;
+        if (edge_no != 1) begin
+          access_after_reset(kind, edge_no, edge_hit);
         end
+        if (edge_hit >= 1 && edge_hit <= 4) begin
+          hits[edge_hit]++;
+        end
+
+        // Read back the target, and compute state that a fabric reset must leave alone
         reg_check(addr);
-        if (kind != 1) begin
+        if ($urandom_range(1)) begin
           reg_check(ADDR_CONTROL);
-          reg_check(ADDR_STATUS);
           reg_check(16'(ADDR_DELAY + 4 * rand_range(0, 3)));
+        end else begin
+          reg_check(ADDR_STATUS);
           reg_check(random_store_addr());
         end
       end
     end
-    for (int e = 0; e < 2; e++) begin
-      $display("[%s] accesses on fclk edge %0d after the release: %0d", test_name, edges[e], hits[edges[e]]);
+    foreach (edges[e]) begin
+      $display("[%s] first accesses on fclk edge %0d after the release: %0d", test_name, edges[e], hits[edges[e]]);
       if (hits[edges[e]] == 0) begin
-        fail($sformatf("no access reached fclk edge %0d after a reset", edges[e]));
+        fail($sformatf("no first access reached fclk edge %0d after a reset", edges[e]));
       end
     end
 
