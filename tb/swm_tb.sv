@@ -146,6 +146,7 @@ module swm_tb;
   int frst_fedges;
   real release_at;
   bit release_known;
+  longint byp_restart [2];
 
   // Traffic settings
   bit tr_on [4];
@@ -311,24 +312,31 @@ module swm_tb;
   // ---------------------------------------------------------------------------
   // Clock-domain counters and reset events
 
+  // scan_en holds every internal reset inactive, so a pulse on the port then changes nothing
   always @(negedge rst_n) begin
-    epoch++;
-    rst_hit = 1'b1;
-    taken_from = NEVER;
-    model_reset();
+    if (!scan_en) begin
+      epoch++;
+      rst_hit = 1'b1;
+      taken_from = NEVER;
+      byp_restart[0] = NEVER;
+      byp_restart[1] = NEVER;
+      model_reset();
+    end
   end
 
   // In test mode the reset port reaches the registers directly, so the sample on the
   // port when rst_n rises is registered at the next edge
   always @(posedge rst_n) begin
-    taken_from = test_mode ? cyc : cyc + 2;
+    if (!scan_en) begin
+      taken_from = test_mode ? cyc : cyc + 2;
 
-    // Unless the model has sampled this cycle's ports already
-    if (test_mode && !clk) begin
-      hist_taken[ring(cyc)] = 1'b1;
+      // Unless the model has sampled this cycle's ports already
+      if (test_mode && !clk) begin
+        hist_taken[ring(cyc)] = 1'b1;
+      end
+      rst_rise_cyc = cyc;
+      rst_fedges = 0;
     end
-    rst_rise_cyc = cyc;
-    rst_fedges = 0;
   end
 
   always @(posedge fclk) begin
@@ -858,12 +866,28 @@ module swm_tb;
       return;
     end
     // The interface does not say on which edge after a compute reset the bypass registers start, so the
-    // first few cycles may still be zero
+    // first few cycles may still be zero. Once a half carries its input, it does so in every cycle.
     r = ring(n - 2);
     want_a = {hist_byp_valid[r], hist_byp_data[r]};
     want_b = (n - 1 >= rst_rise_cyc + 6) ? want_a : 132'h0;
     if (got != want_a && got != want_b) begin
       fail($sformatf("bypass bus: expected %033h, got %033h", want_a, got));
+    end
+    for (int h = 0; h < 2; h++) begin
+      logic [65:0] got_half;
+      logic [65:0] want_half;
+      got_half = {got[128 + 2*h +: 2], got[64*h +: 64]};
+      want_half = {want_a[128 + 2*h +: 2], want_a[64*h +: 64]};
+      if (byp_restart[h] != NEVER && got_half != want_half) begin
+        fail($sformatf("bypass half %0d stopped again after it restarted %0d cycles after rst_n rose", h, byp_restart[h] - rst_rise_cyc));
+      end
+      if (byp_restart[h] == NEVER && got_half == want_half && want_half != 66'h0) begin
+        byp_restart[h] = n;
+        if (byp_restart[1 - h] != NEVER) begin
+          $display("[%s] bypass halves carry their input from %0d and %0d cycles after rst_n rises", test_name,
+                   byp_restart[0] - rst_rise_cyc, byp_restart[1] - rst_rise_cyc);
+        end
+      end
     end
   endfunction
 
@@ -1897,6 +1921,14 @@ module swm_tb;
     wait_clk(300);
     reg_write(16'(ADDR_DELAY + 4 * port_254), 32'd255);
     wait_clk(400);
+
+    // Port 3 between 0, 1 and 255, each change at another write address of its delay line, so
+    // that every tag is read one cycle and 255 cycles after it is written
+    for (int i = 0; i < 12; i++) begin
+      reg_write(16'(ADDR_DELAY + 12), 32'(i % 2 == 1 ? 0 : (i % 4 == 0 ? 1 : 255)));
+      wait_clk(rand_range(40, 120));
+    end
+    wait_clk(260);
     reg_write(ADDR_STATUS, 32'hF0);
     reg_check(ADDR_STATUS);
     for (int p = 0; p < port_count; p++) begin
@@ -2480,6 +2512,84 @@ module swm_tb;
     end
   endtask
 
+  // Both reset ports pulsed while scan_en is high and the clocks are stopped. The internal resets
+  // stay inactive, so maps, registers and traffic carry on. The clocks then run in test mode until
+  // the synchronizers, which the pulse cleared, have refilled, because functional mode would
+  // otherwise see them asserted.
+  task automatic shift_resets();
+    fill_lanes();
+    reg_write(ADDR_CONTROL, 32'(rand_range(0, 3)));
+    wait_clk(2 * SWITCH_LATENCY);
+    @(negedge clk);
+    #1;
+    clk_run = 1'b0;
+    @(negedge fclk);
+    #1;
+    fclk_run = 1'b0;
+    #(clk_period);
+    test_mode = 1'b1;
+    #1;
+    scan_en = 1'b1;
+    #1;
+    rst_n = 1'b0;
+    frst_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_n = 1'b1;
+    frst_n = 1'b1;
+    #1;
+    scan_en = 1'b0;
+    #1;
+    wait_until(clear_of_edges($realtime));
+    clk_run = 1'b1;
+    fclk_run = 1'b1;
+    repeat (4) @(posedge fclk);
+    @(negedge clk);
+    #1;
+    test_mode = 1'b0;
+    wait_clk(SWITCH_LATENCY + 8);
+    reg_check(ADDR_CONTROL);
+    reg_check(ADDR_STATUS);
+    reg_check(16'(ADDR_DELAY + 4 * rand_range(0, 3)));
+    reg_check(random_store_addr());
+    tr_extreme = 1'b0;
+  endtask
+
+  // A store or SWAP write held by a swap in progress and cut by a fabric reset, then a read on
+  // the first fclk edge that the slave takes after the release. The held write may still be made
+  // when the swap ends, and the read must then already see it.
+  task automatic held_write_cut();
+    for (int i = 0; i < 6; i++) begin
+      logic [15:0] addr;
+      logic [31:0] data;
+      longint swap_end;
+      bit is_swap;
+      is_swap = (i % 3) == 2;
+      addr = is_swap ? ADDR_SWAP : random_store_addr();
+      data = is_swap ? 32'h1 : ($urandom() | 32'h1);
+      swap_maps();
+      swap_end = x_t1[0];
+      xn = 1;
+      xfer_set(0, 1'b1, addr, data, 3'd2);
+      fork
+        serve(0);
+        begin
+          @(posedge fclk);
+          pulse_resets(1, $realtime + (real'(4 + i % 3) + real'($urandom_range(1000)) / 1000.0) * FCLK_PERIOD, 1'b0, 1'b0);
+        end
+      join
+      while (frst_fedges < 1) begin
+        @(posedge fclk);
+        #0.01;
+      end
+      reg_check(is_swap ? ADDR_STATUS : addr);
+      $display("[%s] held %s write cut by a fabric reset in cycles %0d to %0d: SWAP answered in cycle %0d, read on fclk edge %0d from cycle %0d, %s",
+               test_name, is_swap ? "SWAP" : "store", reset_start_cyc, reset_end_cyc, swap_end, x_frst_edge[0], x_t0[0],
+               x_resp[0] == RESP_OKAY ? "OKAY" : "ERROR");
+      wait_clk(SLOTS + 30);
+      reg_check(is_swap ? ADDR_STATUS : addr);
+    end
+  endtask
+
   // Resets at their minimum length from every clk cycle of a transfer, for reads and writes, each
   // followed by an access on an fclk edge chosen in turn from the first after the release
   task automatic test_reset(int kind);
@@ -2592,6 +2702,12 @@ module swm_tb;
     if (kind == 0) begin
       test_mode_resets();
     end
+    if (kind == 1) begin
+      held_write_cut();
+    end
+    if (kind == 2) begin
+      shift_resets();
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2613,12 +2729,15 @@ module swm_tb;
     errors = 0;
     check_on = 1'b0;
     clk_run = 1'b1;
+    fclk_run = 1'b1;
     cyc = 0;
     fcyc = 0;
     epoch = 0;
     rst_hit = 1'b1;
     taken_from = NEVER;
     rst_rise_cyc = 0;
+    byp_restart[0] = NEVER;
+    byp_restart[1] = NEVER;
     rst_fedges = 0;
     frst_fedges = 0;
     ver_count = 0;
@@ -2694,7 +2813,12 @@ module swm_tb;
       end
       begin
         #(fclk_offset);
-        forever #(FCLK_PERIOD / 2.0) fclk = ~fclk;
+        forever begin
+          #(FCLK_PERIOD / 2.0);
+          if (fclk_run || fclk) begin
+            fclk = ~fclk;
+          end
+        end
       end
       begin
         #(3.0e6);
