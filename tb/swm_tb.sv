@@ -2582,9 +2582,10 @@ module swm_tb;
         #0.01;
       end
       reg_check(is_swap ? ADDR_STATUS : addr);
-      $display("[%s] held %s write cut by a fabric reset in cycles %0d to %0d: SWAP answered in cycle %0d, read on fclk edge %0d from cycle %0d, %s",
+      $display("[%s] held %s write cut by a fabric reset in cycles %0d to %0d: SWAP answered in cycle %0d, read on fclk edge %0d from cycle %0d, %s, %s",
                test_name, is_swap ? "SWAP" : "store", reset_start_cyc, reset_end_cyc, swap_end, x_frst_edge[0], x_t0[0],
-               x_resp[0] == RESP_OKAY ? "OKAY" : "ERROR");
+               x_resp[0] == RESP_OKAY ? "OKAY" : "ERROR",
+               is_swap ? "no read-back" : (x_rdata[0] == (data & store_mask(addr)) ? "write made" : "write dropped"));
       wait_clk(SLOTS + 30);
       reg_check(is_swap ? ADDR_STATUS : addr);
     end
