@@ -57,7 +57,7 @@ row names the test or run that covers it.
      - minor
      - In test mode each reset synchronizer passes its reset port through,
        and shift holds both resets inactive.
-     - scan shift simulation
+     - scan shift simulation, bench run reset_both
    * - R5
      - The first die of 2,830 x 2,180 um leaves 1.66 mm\ :sup:`2` after the
        tiles and SRAMs for about 0.53 mm\ :sup:`2` of top cells, a utilization

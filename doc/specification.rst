@@ -667,16 +667,20 @@ multicast          random maps with copies, up to eight egress lanes   every sam
 swap               swaps in traffic, store and SWAP writes while a     every slot of the first frame after each swap,
                    swap is busy, store reads while busy                slot 0 included, and the wait states
 reset_compute      ``rst_n`` alone at its minimum length, in traffic,  outputs cleared and no traffic passed until
-                   from a random start state, in every cycle of a      new maps are swapped in, a cut transfer ends as
-                   transfer between the clocks, and an access in the   OKAY with its effect or ERROR with none
-                   first cycle after the reset ends
-reset_fabric       ``frst_n`` in the same way                          traffic untouched, a cut transfer performed
-                                                                       completely or not at all, read back
-reset_both         both resets together and overlapping, in the same   the rules of both runs above
-                   way
-delay              D = 0, 1, 254 and 255, and changes from 0 to 5,     every sample at its delay, no word from a
-                   5 to 0 and 254 to 255 in traffic                    colliding address marked valid, the feeder's
-                                                                       assertion that the read enable is low while
+                   from a random start state that often has a swap in  new maps are swapped in, a cut transfer ends as
+                   progress, in every clk cycle of a read and of a     OKAY with its effect or ERROR with none, the
+                   write between the clocks, an access on each of the  answer on each edge, the bypass bus carrying its
+                   first four fclk edges after the reset ends, and in  input in every cycle once it has restarted
+                   test mode with the clock running and stopped
+reset_fabric       ``frst_n`` in the same way, cutting store, DELAY,   traffic and compute registers untouched, a cut
+                   CONTROL, STATUS and SWAP writes, and store and      transfer performed completely or not at all,
+                   SWAP writes that a swap in progress holds           read back
+reset_both         both resets together and overlapping, in the same   the rules of both runs above, and with
+                   way, and both reset ports pulsed while ``scan_en``  ``scan_en`` high the maps, registers and traffic
+                   is high with the clocks stopped                     unchanged
+delay              D = 0, 1, 254 and 255, changes from 0 to 5, 5 to 0  every sample at its delay, no word from a
+                   and 254 to 255 in traffic, and port 3 moved         colliding address marked valid, the feeder's
+                   between 0, 1 and 255 twelve times                   assertion that the read enable is low while
                                                                        D = 0
 ahb                every register and reserved bit, IDLE and BUSY      read data, responses and wait states
                    transfers, wrong sizes, unaligned and unmapped

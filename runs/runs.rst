@@ -46,6 +46,8 @@ top-route-4   top       detailed route   n/a         n/a     n/a     319       n
 top-route-5   top       detailed route   n/a         n/a     n/a     889       n/a    n/a       d2ed9eb
 top-so-2      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   99ea6d5
 top-so-3      top       sign-off, FAIL   -1.810      -23.23  -0.080  520       59     823,774   3d3750d
+bench-3       top       bench, mutants   n/a         n/a     n/a     n/a       n/a    n/a       4c226d5
+bench-3       tile      bench, mutants   n/a         n/a     n/a     n/a       n/a    n/a       4c226d5
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -84,6 +86,10 @@ tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not
 pass until bench-1).
+bench-3 is the lock, design, bench, coverage and mutant groups of each level
+with the new reset runs: every run passes, coverage stays at 100 % of lines
+and branches, and 27 of 30 and 20 of 20 mutants are caught at the top, 29 of
+30 and 19 of 20 in the tile (``bench_resets.rst``).
 
 Records
 -------
@@ -95,5 +101,6 @@ Records
 - ``top_signoff.rst``: the top's whole sign-off run of its routed layout and the own checks on it
 - ``bench_gated_clock_race.rst``: why every bench run first failed
 - ``bench_reset_phase.rst``: the egress frame start after a compute reset
+- ``bench_resets.rst``: resets cut into transfers, and why the mutant survivors stay
 - ``top_placement.rst``: the top's outline, its reset and scan-enable trees and its congestion
 - ``top_routing.rst``: the global router over hardened blocks, the top's clock tree, the SRAM clocks and the spine height

@@ -58,16 +58,16 @@ remaining work is physical.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| throughput | 32 samples per cycle | 32 | bench-2, 08d1bf0 |
-| port-to-port latency beyond the delay | at most 22 cycles | 20 | bench-2, 08d1bf0 |
+| throughput | 32 samples per cycle | 32 | bench-3, 4c226d5 |
+| port-to-port latency beyond the delay | at most 22 cycles | 20 | bench-3, 4c226d5 |
 | tile setup, func, slow corner, 5% OCV | at least 0 | +0.271 ns | tile-so-4, d9500ca |
 | tile hold, func, fast corner | at least 0 | +0.065 ns | tile-so-4, d9500ca |
 | tile setup and hold, shift | at least 0 | +17.6 ns, +0.065 ns | tile-so-3, 08d1bf0 |
 | tile static IR drop, worst rail | at most 1.5% (tile's share) | 0.07% | tile-so-3, 08d1bf0 |
 | tile DRC and LVS | clean | 0 markers, clean | tile-so-4, d9500ca |
 | tile utilization at floorplan | 52% | 52.0% | check-floorplan, 08d1bf0 |
-| bench coverage, lines and branches | at least 90% | 100%, 100% | bench-2, 08d1bf0 |
-| mutants caught, top and tile | 85% of 30, 70% of 20 | 28/30 and 20/20, 29/30 and 19/20 | bench-2, 08d1bf0 |
+| bench coverage, lines and branches | at least 90% | 100%, 100% | bench-3, 4c226d5 |
+| mutants caught, top and tile | 85% of 30, 70% of 20 | 27/30 and 20/20, 29/30 and 19/20 | bench-3, 4c226d5 |
 | top utilization at floorplan | 46% | 24.7%, see below | top-place-6, 4d2b06a |
 | top global route overflow | 0 | 90 | top-grt-5, bf8914d |
 | top detailed route markers | 0 | 889 (405 before antenna repair) | top-route-5, d2ed9eb |
@@ -125,8 +125,16 @@ shows the numbers.
   the spine after the first placement, the spine grew from 260 to 400 um and
   the north row rose by 5.04 um; none of these changes has had a review of
   its own.
-- Mutant survivors 8 and 29 at the top and 4 and 100 in the tile change no
-  port that the specification defines, as side-by-side runs showed.
+- Mutant survivors 8 and 29 at the top and 4 and 100 in the tile each have
+  a bench test aimed at them, and none shows in traffic that the
+  specification allows: 8 writes a delay-line tag half a cycle early, 29
+  still makes a held write that a fabric reset cut, as the specification
+  allows, 4 keeps the tile's read data for one edge after a reset, before
+  any read can use it, and 100 restarts the bypass bus a cycle earlier, a
+  cycle that the specification leaves open. Top mutant 7, which retries a
+  held access instead of keeping it, survives too; it counted as caught
+  before only through a fault of the bench that is now fixed
+  (`runs/bench_resets.rst`).
 - The specification's limits plan 34,000 cells for the tile and 28,000 for
   the top, twice the requirements' estimates of 17,000 and 14,000; they are
   used as given and listed.
