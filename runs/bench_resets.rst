@@ -164,8 +164,11 @@ shows at a port. The top still passes the mutant bars (27 of 30 against 26).
 Not done
 --------
 
-The gate-level runs (sign-off's gatesim) were not repeated with the new
-bench. The bench still accepts a transfer at edge 3 after ``frst_n`` rises
+Sign-off's gate-level runs of the tile pass with the new bench (24 of 24,
+the synthesized and the final netlist, run so-gates-tile at commit
+db93190). The top's gate-level runs were not repeated, because this working
+copy has no top netlist. ``make ci`` was not run as a whole; its function
+groups are the bench-3 runs above. The bench still accepts a transfer at edge 3 after ``frst_n`` rises
 as taken, because the simulated synchronizer always releases on edge 2,
 while the interface specification allows edge 3 either way. The data path's
 first sample after a compute reset is checked through the frame phase, the

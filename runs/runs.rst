@@ -89,7 +89,8 @@ pass until bench-1).
 bench-3 is the lock, design, bench, coverage and mutant groups of each level
 with the new reset runs: every run passes, coverage stays at 100 % of lines
 and branches, and 27 of 30 and 20 of 20 mutants are caught at the top, 29 of
-30 and 19 of 20 in the tile (``bench_resets.rst``).
+30 and 19 of 20 in the tile (``bench_resets.rst``). Sign-off's gate-level
+runs of the tile pass with this bench too (24 of 24).
 
 Records
 -------

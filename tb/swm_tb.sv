@@ -2349,7 +2349,8 @@ module swm_tb;
     addr = (kind == 1) ? random_store_addr() : (write ? 16'(ADDR_DELAY + 4 * rand_range(0, 3)) : ADDR_ID);
     data = $urandom() & (is_store(addr) ? 32'hFFFF_FFFF : 32'hFF);
 
-    // The master leaves a fabric reset with the slave and presents nothing before the slave's first edge
+    // The master is reset with the slave, so after both resets it also waits for the slave's edges.
+    // Each wait steps past the edge so that the edge counters have counted it.
     while ((kind == 1 ? frst_fedges : rst_fedges) < edge_no - 2 || (kind == 2 && frst_fedges < 1)) begin
       @(posedge fclk);
       #0.01;
@@ -2577,6 +2578,7 @@ module swm_tb;
           pulse_resets(1, $realtime + (real'(4 + i % 3) + real'($urandom_range(1000)) / 1000.0) * FCLK_PERIOD, 1'b0, 1'b0);
         end
       join
+      // First edge that the slave takes
       while (frst_fedges < 1) begin
         @(posedge fclk);
         #0.01;
