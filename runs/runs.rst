@@ -63,6 +63,8 @@ top-eco-1     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n
 top-eco-2     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n/a    823,774   3ff5881
 top-eco-3     top       ECO, failed      -1.796      -22.55  -0.103  n/a       n/a    823,774   n/a
 top-eco-4     top       ECO, stopped     -1.796      -22.55  -0.103  501       n/a    823,774   c23a1e9
+bench-3       top       bench, mutants   n/a         n/a     n/a     n/a       n/a    n/a       4c226d5
+bench-3       tile      bench, mutants   n/a         n/a     n/a     n/a       n/a    n/a       4c226d5
 ============  ========  ===============  ==========  ======  ======  ========  =====  ========  =========
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -125,6 +127,11 @@ tile-so-1 is the whole sign-off run of the routed tile; its DRC
 column is the kit's KLayout deck (862 rules, density not checked), and its
 verdict was OPEN on the checks that need a passing bench (the bench did not
 pass until bench-1).
+bench-3 is the lock, design, bench, coverage and mutant groups of each level
+with the new reset runs: every run passes, coverage stays at 100 % of lines
+and branches, and 27 of 30 and 20 of 20 mutants are caught at the top, 29 of
+30 and 19 of 20 in the tile (``bench_resets.rst``). Sign-off's gate-level
+runs of the tile pass with this bench too (24 of 24).
 
 Records
 -------
@@ -137,6 +144,7 @@ Records
 - ``top_signoff.rst``: the top's whole sign-off run of its routed layout and the own checks on it
 - ``bench_gated_clock_race.rst``: why every bench run first failed
 - ``bench_reset_phase.rst``: the egress frame start after a compute reset
+- ``bench_resets.rst``: resets cut into transfers, and why the mutant survivors stay
 - ``top_placement.rst``: the top's outline, its reset and scan-enable trees and its congestion
 - ``top_outline.rst``: the SRAMs in back-to-back pairs on the fixed outline
 - ``top_routing.rst``: the global router over hardened blocks, the top's clock tree, the SRAM clocks and the spine height
