@@ -53,6 +53,11 @@ top-place-8   top       placement        -0.994      -3.84   -0.307  n/a       n
 top-cts-6     top       clock tree       -1.663      -145.7  +0.100  n/a       n/a    793,673   2c98b7f
 top-grt-7     top       global route     -1.625      -128.5  +0.024  34        n/a    796,845   2c98b7f
 top-route-6   top       stopped          n/a         n/a     n/a     n/a       n/a    796,845   2c98b7f
+top-place-9   top       placement        -0.994      -3.84   -0.307  n/a       n/a    641,617   594a60e
+top-cts-7     top       clock tree       -1.789      -150.5  +0.099  n/a       n/a    800,646   594a60e
+top-grt-8     top       global route     -1.729      -146.0  +0.076  2         n/a    805,245   594a60e
+top-route-7   top       detailed route   +0.090      0       -0.027  0         n/a    808,533   594a60e
+top-eco-5     top       ECO              +0.098      0       -0.043  0         n/a    n/a       e396319
 tile-place-3  tile      placement        +0.495      0       +0.086  n/a       n/a    358,202   f19d325
 tile-cts-3    tile      clock tree       +0.245      0       +0.100  n/a       n/a    387,676   f19d325
 tile-grt-2    tile      global route     +0.078      0       +0.097  0         n/a    389,815   f19d325
@@ -108,7 +113,14 @@ top-place-7 to top-grt-7 are on the outline that the specification fixes,
 with the SRAM columns in back-to-back pairs (``top_outline.rst``); top-grt-7
 keeps more of the grid's via stacks over the SRAMs than top-grt-6. top-route-6
 on that placement was stopped after a few minutes, when the tile of tile-so-5
-was ready, so that the top's route would use it.
+was ready, so that the top's route would use it. top-place-9 to top-eco-5
+are the same floorplan on the tile of tile-so-5, with the flow's own clock
+tree. top-route-7's router ended its first pass with no marker (15,715 in
+its first iteration) and one round of antenna repair left 7 nets; its slack
+columns come from the ECO stage's extraction before any change, with scan_en
+held (func). top-eco-5 is the ECO stage on top-route-7: 113 buffers and 6
+resizes for slew, capacitance and fanout, 25 hold buffers, one copy of a
+clock driver, 342 nets routed again with no marker, 2 antenna nets left.
 handoff-1 is ``make handoff`` on the tile of tile-so-4 and the top of
 top-route-5, with the scripts of commit 7751665: both levels' GDS,
 netlists, SPEF at three corners (equal to sign-off's parasitics but for the
