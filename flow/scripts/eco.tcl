@@ -100,206 +100,232 @@ proc instance_masters {} {
   return $masters
 }
 
-estimate_parasitics -placement
-read_extracted_parasitics before
-report_eco_timing before
-set connections_before [net_connections]
-set masters_before [instance_masters]
-
-# Hold buffers no longer needed
-proc min_arrival {pin edge} {
-  get_property [get_pins $pin] arrival_min_$edge
+# Rounds
+# The resizer judges the nets that it changes by placement estimates, so a
+# path that it mends can miss again on its routed wires. A round ends with the
+# changed nets routed, and the next round starts from their extraction. The
+# stage stops at the first round whose extraction shows no setup, hold or
+# antenna miss. The limits' checks are left to the repair itself, since
+# OpenSTA counts antenna diodes as fanout and sign-off does not.
+proc eco_clean {} {
+  hold_test_straps 1
+  set setup [sta::worst_slack_cmd max]
+  hold_test_straps 0
+  set hold [sta::worst_slack_cmd min]
+  return [expr {$setup >= 0 && $hold >= 0 && [check_antennas] == 0}]
 }
 
-hold_test_straps 1
-set candidates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $eco_hold_cells} continue
-  set input ""
-  set output ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input [$inst getName]/[[$iterm getMTerm] getName]
-    } elseif {[$iterm isOutputSignal]} {
-      set output [$inst getName]/[[$iterm getMTerm] getName]
+set masters_start [instance_masters]
+set all_touched {}
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+  set eco_pass [expr {$eco_round == 1 ? "before" : "round$eco_round"}]
+  estimate_parasitics -placement
+  read_extracted_parasitics $eco_pass
+  report_eco_timing $eco_pass
+  if {$eco_round > 1 && [eco_clean]} {
+    puts "eco: round $eco_round not needed"
+    break
+  }
+  set connections_before [net_connections]
+  set masters_before [instance_masters]
+
+  # Hold buffers no longer needed
+  proc min_arrival {pin edge} {
+    get_property [get_pins $pin] arrival_min_$edge
+  }
+
+  hold_test_straps 1
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $eco_hold_cells} continue
+    set input ""
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input [$inst getName]/[[$iterm getMTerm] getName]
+      } elseif {[$iterm isOutputSignal]} {
+        set output [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+    set slack [get_property [get_pins $output] slack_max]
+    if {[string is double -strict $slack] && $slack < $eco_setup_margin} {
+      lappend candidates [list $slack [$inst getName] $input $output]
     }
   }
-  set slack [get_property [get_pins $output] slack_max]
-  if {[string is double -strict $slack] && $slack < $eco_setup_margin} {
-    lappend candidates [list $slack [$inst getName] $input $output]
+
+  hold_test_straps 0
+  set removed {}
+  foreach candidate [lsort -real -index 0 $candidates] {
+    lassign $candidate setup name input output
+    set hold [get_property [get_pins $output] slack_min]
+    if {![string is double -strict $hold]} continue
+    set delay [expr {max([min_arrival $output rise] - [min_arrival $input rise], \
+      [min_arrival $output fall] - [min_arrival $input fall])}]
+    if {$hold - $delay < $eco_hold_margin} continue
+    # remove_buffers strips every buffer when its list is empty, so it gets exactly one
+    set cells [get_cells $name]
+    if {[llength $cells] != 1} {
+      error "eco: hold buffer $name not found"
+    }
+    remove_buffers $cells
+    lappend removed $name
   }
-}
+  puts "eco: [llength $removed] of [llength $candidates] hold buffers on failing setup paths removed"
 
-hold_test_straps 0
-set removed {}
-foreach candidate [lsort -real -index 0 $candidates] {
-  lassign $candidate setup name input output
-  set hold [get_property [get_pins $output] slack_min]
-  if {![string is double -strict $hold]} continue
-  set delay [expr {max([min_arrival $output rise] - [min_arrival $input rise], \
-    [min_arrival $output fall] - [min_arrival $input fall])}]
-  if {$hold - $delay < $eco_hold_margin} continue
-  # remove_buffers strips every buffer when its list is empty, so it gets exactly one
-  set cells [get_cells $name]
-  if {[llength $cells] != 1} {
-    error "eco: hold buffer $name not found"
-  }
-  remove_buffers $cells
-  lappend removed $name
-}
-puts "eco: [llength $removed] of [llength $candidates] hold buffers on failing setup paths removed"
+  # Slew, capacitance and fanout
+  repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
 
-# Slew, capacitance and fanout
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
-
-# Clock drivers over the fanout limit
-# The tree's root can end up with more sinks than the kit allows. Each such
-# driver gets copies on its own input net, each taking a share of the sinks
-# in order of x, so every sink keeps the same depth in the tree.
-set split_drivers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set driver NULL
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-      lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+  # Clock drivers over the fanout limit
+  # The tree's root can end up with more sinks than the kit allows. Each such
+  # driver gets copies on its own input net, each taking a share of the sinks
+  # in order of x, so every sink keeps the same depth in the tree.
+  set split_drivers 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    if {$driver eq "NULL" || [llength $sinks] <= $clock_max_fanout} continue
+    set driver_inst [$driver getInst]
+    set input_net NULL
+    foreach iterm [$driver_inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input_mterm [[$iterm getMTerm] getName]
+        set input_net [$iterm getNet]
+      }
+    }
+    set groups [expr {int(ceil([llength $sinks] / double($clock_max_fanout)))}]
+    set share [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set sinks [lsort -integer -index 0 $sinks]
+    for {set group 1} {$group < $groups} {incr group} {
+      set name "[$driver_inst getName]_split$group"
+      set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
+      set copy_net [odb::dbNet_create $block "${name}_net"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm $input_mterm] connect $input_net
+      [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+      set xs 0
+      set ys 0
+      set members [lrange $sinks [expr {$group * $share}] [expr {($group + 1) * $share - 1}]]
+      foreach member $members {
+        set iterm [lindex $member 1]
+        lassign [[$iterm getInst] getLocation] x y
+        incr xs $x
+        incr ys $y
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      $copy setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+      $copy setPlacementStatus PLACED
+      incr split_drivers
     }
   }
-  if {$driver eq "NULL" || [llength $sinks] <= $clock_max_fanout} continue
-  set driver_inst [$driver getInst]
-  set input_net NULL
-  foreach iterm [$driver_inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      set input_mterm [[$iterm getMTerm] getName]
-      set input_net [$iterm getNet]
+  global_connect
+  puts "eco: $split_drivers clock driver copies added for the fanout limit"
+
+  # Setup with the straps held, hold with them free
+  hold_test_straps 1
+  repair_timing -setup -setup_margin $eco_setup_margin -verbose
+  hold_test_straps 0
+  repair_timing -hold -setup_margin 0 -hold_margin $eco_hold_margin -verbose
+
+  # Remaining hold misses
+  # repair_timing can leave a few endpoints behind (RSZ-0064), so each gets a
+  # delay cell in front of its own pin where its setup slack allows.
+  set delay_cells 0
+  set skipped {}
+  for {set round 0} {$round < $eco_delay_rounds} {incr round} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
+    if {[llength $ends] == 0} break
+    foreach end $ends {
+      set pin [$end pin]
+      set pin_name [get_full_name $pin]
+      set net [get_nets -of_objects $pin]
+      set setup [get_property $pin slack_max]
+      if {[llength $net] != 1 || ([string is double -strict $setup] && $setup < $eco_delay_setup_slack)} {
+        dict set skipped $pin_name 1
+        continue
+      }
+      if {[catch {insert_buffer -buffer_cell $eco_delay_cell -net [get_full_name $net] -load_pins $pin_name \
+        -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells} message]} {
+        puts "eco: no delay cell for $pin_name: $message"
+        dict set skipped $pin_name 1
+        continue
+      }
+      incr delay_cells
     }
   }
-  set groups [expr {int(ceil([llength $sinks] / double($clock_max_fanout)))}]
-  set share [expr {int(ceil([llength $sinks] / double($groups)))}]
-  set sinks [lsort -integer -index 0 $sinks]
-  for {set group 1} {$group < $groups} {incr group} {
-    set name "[$driver_inst getName]_split$group"
-    set copy [odb::dbInst_create $block [$driver_inst getMaster] $name]
-    set copy_net [odb::dbNet_create $block "${name}_net"]
-    $copy_net setSigType CLOCK
-    [$copy findITerm $input_mterm] connect $input_net
-    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
-    set xs 0
-    set ys 0
-    set members [lrange $sinks [expr {$group * $share}] [expr {($group + 1) * $share - 1}]]
-    foreach member $members {
-      set iterm [lindex $member 1]
-      lassign [[$iterm getInst] getLocation] x y
-      incr xs $x
-      incr ys $y
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    $copy setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
-    $copy setPlacementStatus PLACED
-    incr split_drivers
+  puts "eco: $delay_cells delay cells inserted, [dict size $skipped] hold endpoints left as they were"
+
+  # Placement of new and resized cells
+  # Every cell that the ECO did not change is locked, so that legalization
+  # moves only the new and resized ones.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
+    if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
-}
-global_connect
-puts "eco: $split_drivers clock driver copies added for the fanout limit"
-
-# Setup with the straps held, hold with them free
-hold_test_straps 1
-repair_timing -setup -setup_margin $eco_setup_margin -verbose
-hold_test_straps 0
-repair_timing -hold -setup_margin 0 -hold_margin $eco_hold_margin -verbose
-
-# Remaining hold misses
-# repair_timing can leave a few endpoints behind (RSZ-0064), so each gets a
-# delay cell in front of its own pin where its setup slack allows.
-set delay_cells 0
-set skipped {}
-for {set round 0} {$round < $eco_delay_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 0]
-  if {[llength $ends] == 0} break
-  foreach end $ends {
-    set pin [$end pin]
-    set pin_name [get_full_name $pin]
-    set net [get_nets -of_objects $pin]
-    set setup [get_property $pin slack_max]
-    if {[llength $net] != 1 || ([string is double -strict $setup] && $setup < $eco_delay_setup_slack)} {
-      dict set skipped $pin_name 1
-      continue
-    }
-    if {[catch {insert_buffer -buffer_cell $eco_delay_cell -net [get_full_name $net] -load_pins $pin_name \
-      -buffer_name eco_hold_$delay_cells -net_name eco_hold_net_$delay_cells} message]} {
-      puts "eco: no delay cell for $pin_name: $message"
-      dict set skipped $pin_name 1
-      continue
-    }
-    incr delay_cells
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: $delay_cells delay cells inserted, [dict size $skipped] hold endpoints left as they were"
-
-# Placement of new and resized cells
-# Every cell that the ECO did not change is locked, so that legalization
-# moves only the new and resized ones.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters_before $name]} continue
-  if {[dict get $masters_before $name] ne [[$inst getMaster] getName]} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-if {[check_placement -verbose] > 0} {
-  error "eco: placement after the ECO is not legal"
-}
-
-# Nets whose pins changed or moved lose their wires
-set connections_after [net_connections]
-set touched {}
-dict for {name pins} $connections_after {
-  if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq $pins} continue
-  lappend touched $name
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  if {[check_placement -verbose] > 0} {
+    error "eco: placement after the ECO is not legal"
   }
-}
-puts "eco: [llength $touched] nets to route again"
 
-# Global route
-# global_route -start_incremental stops on this database with GRT-0703,
-# because the guides that it holds predate the antenna diodes of the route
-# stage. A whole global route with the level's own settings, Metal5 bands over
-# the macros included, gives every net a guide again, and the detailed router
-# keeps the wires of the nets that the ECO left alone.
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-set grt_extra_args {}
-if {[file exists $level_dir/grt_settings.tcl]} {
-  source $level_dir/grt_settings.tcl
-}
-global_route_over_blocks -congestion_report_file $out_dir/reports/eco_congestion.rpt {*}$grt_extra_args
+  # Nets whose pins changed or moved lose their wires
+  set connections_after [net_connections]
+  set touched {}
+  dict for {name pins} $connections_after {
+    if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq $pins} continue
+    lappend touched $name
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [llength $touched] nets to route again"
 
-# Detailed routing
-if {[file exists $level_dir/route_settings.tcl]} {
-  source $level_dir/route_settings.tcl
-}
-set route_args [list -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1]
-detailed_route {*}$route_args
+  # Global route
+  # global_route -start_incremental stops on this database with GRT-0703,
+  # because the guides that it holds predate the antenna diodes of the route
+  # stage. A whole global route with the level's own settings, Metal5 bands over
+  # the macros included, gives every net a guide again, and the detailed router
+  # keeps the wires of the nets that the ECO left alone.
+  foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set grt_extra_args {}
+  if {[file exists $level_dir/grt_settings.tcl]} {
+    source $level_dir/grt_settings.tcl
+  }
+  global_route_over_blocks -congestion_report_file $out_dir/reports/eco_congestion.rpt {*}$grt_extra_args
 
-set round 0
-while {[check_antennas] > 0 && $round < $eco_antenna_rounds} {
-  repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+  # Detailed routing
+  if {[file exists $level_dir/route_settings.tcl]} {
+    source $level_dir/route_settings.tcl
+  }
+  set route_args [list -output_drc $out_dir/reports/eco_drc.rpt -droute_end_iter $eco_droute_end_iter -verbose 1]
   detailed_route {*}$route_args
-  incr round
+
+  set round 0
+  while {[check_antennas] > 0 && $round < $eco_antenna_rounds} {
+    repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
+    detailed_route {*}$route_args
+    incr round
+  }
+  set all_touched [lsort -unique [concat $all_touched $touched]]
 }
+
 set antennas [check_antennas -report_file $out_dir/reports/eco_antennas.rpt]
 set markers_after [drt::detailed_route_num_drvs]
 
@@ -315,6 +341,8 @@ read_extracted_parasitics after
 report_eco_timing after
 
 set masters_after [instance_masters]
+set masters_before $masters_start
+set touched $all_touched
 set channel [open $out_dir/reports/eco.rpt w]
 set counts [dict create removed 0 added 0 resized 0]
 dict for {name master} $masters_before {

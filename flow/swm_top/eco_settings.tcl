@@ -27,5 +27,9 @@ set eco_delay_setup_slack 1.0
 set eco_delay_rounds 3
 
 # Routing
+# One round of antenna repair left two nets on Metal2 (top-eco-5), and the
+# hold of two SRAM data pins, mended on estimated wires, missed again by
+# 0.043 ns once routed. A second round starts from the routed changes.
 set eco_droute_end_iter 10
-set eco_antenna_rounds 1
+set eco_antenna_rounds 3
+set eco_rounds 3
