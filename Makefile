@@ -13,6 +13,7 @@ include flow/check.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include tests/timing.mk
+include tests/antenna/antenna.mk
 
 # Reference model and its cases
 model-test:
