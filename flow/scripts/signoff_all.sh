@@ -46,6 +46,8 @@ step clock-skew-bad make clock-skew-bad
 step link-report make link-report
 step link-report-bad make link-report-bad
 step lef-antennas-bad make lef-antennas-bad
+step antenna-strict make antenna-strict
+step antenna-strict-bad make antenna-strict-bad
 step model-timing make model-timing
 step model-timing-bad make model-timing-bad
 

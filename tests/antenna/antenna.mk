@@ -11,7 +11,7 @@ ANTENNA_RUN = env DECK_DIR=$(ANTENNA_DIR) THREADS=$(ANTENNA_THREADS) TIMEOUT=$(A
 ANTENNA_LAYERS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 ANTENNA_BAD = $(ANTENNA_DIR)/bad
 
-.PHONY: antenna-strict antenna-strict-bad
+.PHONY: antenna-strict antenna-strict-bad antenna-strict-nets
 
 # A cumulative metal ratio up to 220 may stand, against the rule's 200
 antenna-strict:
@@ -28,11 +28,22 @@ antenna-strict-bad:
 	@$(ANTENNA_RUN) $(ANTENNA_BAD)/gate_wire.gds gate_wire $(ANTENNA_BAD) > $(ANTENNA_BAD)/check.log 2>&1; \
 	result=$$?; \
 	grep -vE '^INFO' $(ANTENNA_BAD)/check.log; \
-	if [ $$result -ne 0 ] && grep -qE '^OVER Ant.b Metal2 to TopMetal2: ratio 23[0-9][0-9]\.[0-9] ' $(ANTENNA_BAD)/check.log \
-	    && grep -q '^FAIL antenna_strict gate_wire: 1 gates over an antenna ratio of 220 and 0 other markers' \
+	if [ $$result -ne 0 ] && grep -qE '^OVER Ant.b Metal2 to TopMetal2: ratio 23[0-9][0-9]\.[0-9] .*, 1 gate at ' $(ANTENNA_BAD)/check.log \
+	    && grep -q '^FAIL antenna_strict gate_wire: nets over an antenna ratio of 220: 1, other markers: 0$$' \
 	    $(ANTENNA_BAD)/check.log; then \
 	  echo "PASS antenna-strict-bad: the check fails on the one gate, over the rule from Metal2 on"; \
 	else \
 	  echo "FAIL antenna-strict-bad: exit status $$result, expected exactly one gate over the rule from Metal2"; \
 	  exit 1; \
 	fi
+
+# Nets of the markers, named from the database that the GDS was streamed from
+antenna-strict-nets:
+	@test -f $(ANTENNA_DIR)/swm_top/markers.tsv || { echo "NOT RUN: no marker table, run make antenna-strict first"; exit 1; }
+	@odb_hash=$$(sha256sum $(BUILD)/swm_top/final.odb 2> /dev/null | cut -d ' ' -f 1); \
+	grep -qx "$$odb_hash  $(BUILD)/swm_top/final.odb" $(BUILD)/swm_top/final.gds.inputs 2> /dev/null \
+	  || { echo "NOT RUN: $(BUILD)/swm_top/final.gds was not streamed from $(BUILD)/swm_top/final.odb"; exit 1; }
+	@env TOP_ODB=$(BUILD)/swm_top/final.odb MARKERS=$(ANTENNA_DIR)/swm_top/markers.tsv \
+	  $(ANTENNA_PIN) openroad -no_init -exit -threads 1 tests/antenna/marker_nets.tcl > $(ANTENNA_DIR)/swm_top/nets.log 2>&1 \
+	  || { tail -n 20 $(ANTENNA_DIR)/swm_top/nets.log; echo "FAIL antenna-strict-nets: openroad stopped"; exit 1; }
+	@grep -E '^(Net|Named) ' $(ANTENNA_DIR)/swm_top/nets.log

@@ -151,6 +151,7 @@ def main():
     parser.add_argument("--top-cell", required=True)
     parser.add_argument("--allowed-ratio", type=float, required=True)
     parser.add_argument("--label", required=True)
+    parser.add_argument("--markers", help="table of every gate over the rule")
     arguments = parser.parse_args()
     label = arguments.label
     allowed = arguments.allowed_ratio
@@ -179,36 +180,56 @@ def main():
         else:
             others.append(marker)
 
-    # One line per gate, from the first metal over the rule to the last
+    # Gates with the same ratio on every layer are taken as one net, since
+    # each ratio is the net's metal area over its whole gate area.
+    nets = {}
+    for gate in gates.values():
+        values = gate["marker"]["values"]
+        key = tuple(round(values.get(tag, 0.0), 6) for tag in METAL_TAGS + VIA_TAGS)
+        nets.setdefault(key, []).append(gate)
+
+    # One line per net, from the first metal over the rule to the last
     over = 0
     lines = []
-    for gate in gates.values():
-        marker = gate["marker"]
-        layers = [metal for metal in METALS if metal in gate["layers"]]
-        worst = max(gate["layers"].values())
-        parts = sorted(((marker["values"].get(tag, 0.0), metal) for metal, tag in zip(METALS, METAL_TAGS)),
-                       reverse=True)
+    rows = []
+    for number, members in enumerate(nets.values(), 1):
+        values = members[0]["marker"]["values"]
+        layers = [metal for metal in METALS if any(metal in gate["layers"] for gate in members)]
+        worst = max(max(gate["layers"].values()) for gate in members)
+        parts = sorted(((values.get(tag, 0.0), metal) for metal, tag in zip(METALS, METAL_TAGS)), reverse=True)
         shares = ", ".join(f"{metal} {share:.0f}" for share, metal in parts if share >= 0.5)
         verdict = "OVER" if worst > allowed else "STANDS"
         over += worst > allowed
-        where = f"{marker['cell']} at ({marker['x']:.2f}, {marker['y']:.2f})"
-        if marker["placements"] > 1:
-            where += f", one of {marker['placements']} placements"
+        places = []
+        for gate in members:
+            marker = gate["marker"]
+            place = f"({marker['x']:.2f}, {marker['y']:.2f})"
+            if marker["placements"] > 1:
+                place += f" in {marker['cell']}, one of {marker['placements']} placements"
+            places.append(place)
+            rows.append(f"{number}\t{verdict}\t{worst:.1f}\t{layers[0]}\t{marker['x']:.3f}\t{marker['y']:.3f}")
+        shown = ", ".join(places[:3]) + (f" and {len(places) - 3} more" if len(places) > 3 else "")
+        count = f"{len(members)} gates" if len(members) > 1 else "1 gate"
         lines.append((worst, f"{verdict} Ant.b {layers[0]} to {layers[-1]}: ratio {worst:.1f} ({shares}), "
-                             f"gate in {where}"))
+                             f"{count} at {shown}"))
     for worst, line in sorted(lines, key=lambda entry: -entry[0]):
         print(line)
+    if arguments.markers:
+        with open(arguments.markers, "w") as table:
+            table.write("net\tverdict\tratio\tfirst_layer\tx\ty\n")
+            table.write("".join(row + "\n" for row in rows))
+
     for marker in others:
         tag = RATIO_OF.get(marker["category"])
         ratio = f" ratio {marker['values'][tag]:.1f}," if tag in marker["values"] else ""
         print(f"OVER {marker['category']}:{ratio} {marker['cell']} at ({marker['x']:.2f}, {marker['y']:.2f})")
 
-    print(f"INFO {label}: {len(gates)} gates over the metal ratio of 200, {over} of them over {allowed:g}, "
-          f"and {len(others)} markers of other rules")
+    print(f"INFO {label}: nets over the metal ratio of 200: {len(nets)} ({len(gates)} gates), "
+          f"over {allowed:g}: {over}, markers of other rules: {len(others)}")
     if over or others:
-        print(f"FAIL {label}: {over} gates over an antenna ratio of {allowed:g} and {len(others)} other markers")
+        print(f"FAIL {label}: nets over an antenna ratio of {allowed:g}: {over}, other markers: {len(others)}")
         return 1
-    print(f"PASS {label}: no gate over an antenna ratio of {allowed:g}, no other marker")
+    print(f"PASS {label}: no net over an antenna ratio of {allowed:g}, no other marker")
     return 0
 
 

@@ -86,4 +86,5 @@ grep -q "Executing rule Ant.i" "$out_dir/run.log" || fail "the deck did not reac
 
 # Markers
 python3 tests/antenna/antenna_report.py --report "$report" --top-cell "$top_cell" \
-  --allowed-ratio "$allowed_ratio" --label "antenna_strict $top_cell"
+  --allowed-ratio "$allowed_ratio" --label "antenna_strict $top_cell" \
+  --markers "$out_dir/markers.tsv"

@@ -159,6 +159,7 @@ front end, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in
 | `signoff run signoff/swm_tile.toml`, `signoff run signoff/swm_top.toml` | each level's whole sign-off (the top's takes about 25 minutes) |
 | `make scan-shift`, `make xprop` | scan shift through every chain of both levels, four-state reset simulation |
 | `make flat-timing clock-skew link-report` | flat timing, compute-clock skew and the link report over the top and its tiles, from the final netlists and sign-off's parasitics |
+| `make antenna-strict`, `make antenna-strict-bad` | the kit's antenna deck, made stricter so that a diode counts only from the layer that joins it, on the top's GDS (over half an hour), and the same check on one gate without a diode, where it must fail |
 
 `build/` holds every result and starts empty; make it a link to a folder
 outside the checkout if you want results kept. Stages are redone when the
