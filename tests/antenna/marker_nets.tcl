@@ -1,7 +1,8 @@
 # Nets of the antenna markers, from the top's database
 # The report gives only gate positions. A gate in a top cell is named by that
-# cell's nearest input pin. A gate inside a tile is named by the tile's
-# nearest pin, which is only a guess at the net it sits on.
+# cell's input, or by all of its inputs when it has several, since the gate's
+# own pin is not in the database. A gate inside a tile or an SRAM is named by
+# the macro's nearest input pin, which is only a guess at its net.
 read_db $::env(TOP_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,9 +75,19 @@ while {[gets $table line] >= 0} {
   if {$name eq "" && [info exists cells($key)]} {
     foreach inst $cells($key) {
       if {[distance [$inst getBBox] $x $y] == 0} {
-        lassign [nearest_pin $inst $x $y 1] iterm gap
-        if {$iterm ne ""} {
-          set name [format "%s/%s on net %s" [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+            lappend inputs "[[$iterm getMTerm] getName] on net [$net getName]"
+          }
+        }
+        if {[llength $inputs] == 1} {
+          set name "[$inst getName]/[lindex $inputs 0]"
+        } elseif {[llength $inputs] > 1} {
+          set name "[$inst getName], one of [join $inputs {, }]"
+        }
+        if {$name ne ""} {
           break
         }
       }
