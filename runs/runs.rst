@@ -132,3 +132,4 @@ Records
 - ``top_placement.rst``: the top's outline, its reset and scan-enable trees and its congestion
 - ``top_outline.rst``: the SRAMs in back-to-back pairs on the fixed outline
 - ``top_routing.rst``: the global router over hardened blocks, the top's clock tree, the SRAM clocks and the spine height
+- ``top_antenna_strict.rst``: the kit's antenna deck made stricter on the top's GDS of top-route-5

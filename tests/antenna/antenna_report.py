@@ -75,6 +75,9 @@ def read_report(path, top_cell):
         for category in node.findall("category"):
             name = prefix + (category.findtext("name") or "")
             categories.add(name)
+            limit = re.search(rf"= ({NUMBER})\.$", category.findtext("description") or "")
+            if name.startswith("Ant.b_") and (not limit or float(limit.group(1)) != 200):
+                raise ReportError(f"{name} does not compare against the metal ratio of 200")
             nested = category.find("categories")
             if nested is not None:
                 collect(nested, name + ".")

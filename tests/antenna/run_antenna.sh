@@ -64,7 +64,7 @@ echo "INFO deck: $deck, 4 lines changed from $kit_deck"
 
 # Deck run
 report=$out_dir/antenna.lyrdb
-rm -f "$report"
+rm -f "$report" "$out_dir/markers.tsv"
 start=$SECONDS
 /usr/bin/time -f "%e s, %M kB" -o "$out_dir/time.txt" \
   timeout "$timeout" klayout -b -r "$deck" -rd input="$gds" -rd topcell="$top_cell" \

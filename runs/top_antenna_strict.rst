@@ -1,0 +1,142 @@
+Top: the stricter antenna deck on the layout of top-route-5
+===========================================================
+
+Sign-off's antenna check of top-so-2 found 20 nets over the rule, all of
+them on the top's own cells, and noted that it did not check the tiles'
+inputs, since the tile's abstract of that layout has no gate areas. The
+kit's ``antenna.drc`` does not see those nets either. It takes a net as
+protected when any source or drain region joins it, on whatever layer. A
+gate behind a tile's input, whose driver in the top joins the net only on
+Metal4 or Metal5, therefore passes, although every lower layer of the net
+is etched before that connection exists.
+
+``make antenna-strict`` copies the kit's deck into ``build/antenna/`` at
+run time and changes four lines, with the sed edit given in ``signoff help
+closing`` (section ihp-sg13g2). The diode flag is always 0, every
+layer's ratio is 0 where a source, drain or diode of more than 0.16 um2
+is already joined at that layer, and the rule values are read from the
+kit's folder. The script stops before KLayout runs unless each changed
+line is found exactly once in the kit's deck and exactly once, changed,
+in the copy. KLayout then runs the copy in batch, and
+``tests/antenna/antenna_report.py`` reads its report database. Every
+cumulative metal ratio (``Ant.b``) over 220 fails, against the rule's
+200, and so does a marker of any other rule, since the via, poly and
+contact rules get no such margin and ``Ant.e`` and ``Ant.f`` cannot fire
+with the flag at 0. The gates of one net carry the same ratios, so the
+check prints one line per net.
+
+Runs
+----
+
+top-antenna-1 (commit dbef3bc) and top-antenna-2 (commit e5450a9) ran
+``make antenna-strict`` on ``build/swm_top/final.gds`` of top-route-5,
+both on cores 13 and 14 with two KLayout threads. The command and the
+log of top-antenna-1::
+
+    klayout -b -r build/antenna/antenna_strict.drc -rd input=.../swm_top/final.gds
+      -rd topcell=swm_top -rd report=.../antenna/swm_top/antenna.lyrdb -rd threads=2
+
+    21:57:52 Memory Usage (624052K) : Total no. of polygons in the design is 50595152
+    21:58:56 Memory Usage (974252K) : Evaluating metal1_drw ratio
+    22:14:00 Memory Usage (1791584K) : Evaluating diode presence
+    22:15:49 Memory Usage (2523224K) : Executing Ant.b_Metal1
+    22:18:25 Memory Usage (3207680K) : Executing rule Ant.i
+    INFO klayout: exit status 0 after 1270 s, 1270.29 s, 3218816 kB
+
+The deck took 21 minutes and 3.2 GB at most, two thirds of it in the
+ratios of the 13 layers. top-antenna-2 took 1,285 s and 3.21 GB and gave
+the same marker table. top-antenna-1 had printed one line per gate, so its
+report was read again by the later parser, which also gave the same table.
+The parser's test that every ``Ant.b`` rule compares against 200 came
+after top-antenna-2, and it reads that run's report to the same table.
+The figures below are those of top-antenna-2.
+
+Findings
+--------
+
+The check fails. 422 nets (872 gates) are over the rule's ratio of 200,
+and 372 of them over 220::
+
+    OVER Ant.b Metal3 to TopMetal2: ratio 1491.4 (Metal3 1365, Metal4 121, Metal1 4, Metal2 1),
+      2 gates at (1612.05, 851.30), (1612.05, 853.26)
+    OVER Ant.b Metal2 to TopMetal2: ratio 1091.4 (Metal2 1091, Metal1 1),
+      2 gates at (3158.53, 10.32), (3158.53, 8.59)
+    STANDS Ant.b Metal4 to TopMetal2: ratio 219.5 (Metal3 108, Metal2 74, Metal4 36, Metal1 1),
+      2 gates at (170.82, 2103.80), (172.63, 2103.80)
+    FAIL antenna_strict swm_top: nets over an antenna ratio of 220: 372, other markers: 0
+
+No other rule has a marker. ``make antenna-strict-nets`` names the nets
+from ``final.odb`` of the same layout. A gate in a top cell gets that
+cell's input, or all of its inputs when it has several. A gate inside a
+tile or an SRAM gets the macro's nearest input pin, which is only a guess
+at its net.
+
+=========================  =============  ===========  ===============================
+gates                      nets over 220  200 to 220   worst ratio
+=========================  =============  ===========  ===============================
+inside the four tiles      352            35           1,491.4 (u_tile0, west edge)
+in the top's own cells     14             7            1,091.4 (net17037, output5724/A)
+inside the 16 SRAMs        6              8            244.0 (near A_BIST_MEN)
+all                        372            50
+=========================  =============  ===========  ===============================
+
+The ratio first passes 200 on Metal4 for 328 nets, on Metal3 for 81 and on
+Metal2 for 13. By their nearest pins, 187 of the tile nets enter on the
+west edges (``in_data`` and ``byp_in_data``) and 165 on the other inputs
+(``down_lane``, ``cfg_wdata``, ``scan_in``, ``cfg_addr``, ``rst_n`` and
+the frame signals). u_tile0 to u_tile3 hold 96, 41, 105 and 110 of them.
+
+Against sign-off's check of top-so-2, the top's own cells agree.
+net17037 stands at 1,091.4 here and at 1,090.68 there, net17011 at 499.9
+and 499.21, and net17014 at 236.3 and 235.55. 17 of sign-off's 20 nets
+are among the names of the 21 top-cell nets here. ``frame_swap`` appears
+here only as the nearest pin of a gate inside u_tile3, and two nets
+(``store_wdata[10]`` at place17768/A, 243.56 on Metal4 in sign-off's
+report, and ``in_lane[21]`` of the middle stage at _23426_/B) are under
+200 here. The deck divides a net's metal by the gate area of the whole
+net, while sign-off's report gives each pin its own ratio, and we did not
+trace these three further.
+
+Cause and next step
+-------------------
+
+The GDS of top-route-5 holds the tile of tile-so-4, which has no diode
+at its inputs and no gate areas in its abstract, so neither the top's
+antenna repair nor sign-off counted those gates. The tile of tile-so-5
+has a diode beside every input and antenna areas on every signal pin. The
+top has to be routed again on it, and ``make antenna-strict`` then runs
+unchanged on the new ``final.gds``. The top-cell nets are those that the
+route's one round of antenna repair left, as sign-off's list shows. The
+six SRAM nets stand at 222 to 244, just over the margin, and sign-off's
+check, for which the SRAM's LEF gives antenna areas, did not list them.
+``signoff/pending`` lists the check until it passes.
+
+Bad input
+---------
+
+``make antenna-strict-bad`` builds a GDS with one gate (0.5 x 0.13 um on
+Activ under GatPoly), a contact, a Metal1 stub and a 500 um Metal2 wire,
+with layer numbers read from the kit's layer table, and no diode. It
+passes only when the check fails on exactly that gate from Metal2 on::
+
+    OVER Ant.b Metal2 to TopMetal2: ratio 2316.0 (Metal2 2308, Metal1 8), 1 gate at (0.36, 0.25)
+    FAIL antenna_strict gate_wire: nets over an antenna ratio of 220: 1, other markers: 0
+    PASS antenna-strict-bad: the check fails on the one gate, over the rule from Metal2 on
+
+By hand, outside make, the check also failed as it should with the GDS
+missing, with klayout off the path, with no kit deck, with each of three
+searched lines changed in a copy of the kit's deck, with a time-out of
+1 s, and on copies of the bad input's report that were cut short, lacked
+one rule, gave an ``Ant.b`` rule a limit of 400, held an unreadable value,
+lacked a ratio, held an ``Ant.e`` marker or named another top cell. The
+same report with its ratios lowered to 215 passed.
+
+Not checked
+-----------
+
+The bad input has no diode at all, so the kit's own deck would flag it
+too. It shows that the check fails on a real antenna, not that the
+stricter copy catches a diode that joins late. That rests on the top's
+result against sign-off's 20 nets. The kit's unchanged deck was not run
+on the top. Net names inside the tiles and SRAMs are guesses, and the
+top's final layout on the tile of tile-so-5 has not been checked yet.

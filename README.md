@@ -117,8 +117,10 @@ shows the numbers.
   which the flow set with placement parasitics.
 - Antennas at the tiles' pins: the tile's abstract has no antenna values, so
   sign-off does not check the nets into a tile, and the top inserts no diodes
-  beside the tiles' inputs; the kit's stricter deck has not run on the top's
-  GDS.
+  beside the tiles' inputs. The kit's antenna deck, made stricter (`make
+  antenna-strict`), finds 372 nets over a ratio of 220 in the top's GDS of
+  top-route-5, 352 of them on gates behind the tiles' inputs
+  (`runs/top_antenna_strict.rst`).
 - The tile's Liberty models do not reproduce flat timing at the tile
   boundaries within the 0.1 ns that the integration notes state (up to
   0.489 ns, and 1.307 ns on rst_n), because their arcs ignore input slew
@@ -159,7 +161,7 @@ front end, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in
 | `signoff run signoff/swm_tile.toml`, `signoff run signoff/swm_top.toml` | each level's whole sign-off (the top's takes about 25 minutes) |
 | `make scan-shift`, `make xprop` | scan shift through every chain of both levels, four-state reset simulation |
 | `make flat-timing clock-skew link-report` | flat timing, compute-clock skew and the link report over the top and its tiles, from the final netlists and sign-off's parasitics |
-| `make antenna-strict`, `make antenna-strict-bad` | the kit's antenna deck, made stricter so that a diode counts only from the layer that joins it, on the top's GDS (over half an hour), and the same check on one gate without a diode, where it must fail |
+| `make antenna-strict`, `make antenna-strict-bad`, `make antenna-strict-nets` | the kit's antenna deck, made stricter so that a diode counts only from the layer that joins it, on the top's GDS (over 20 minutes); the same check on one gate without a diode, where it must fail; the nets of its markers named from the top's database |
 
 `build/` holds every result and starts empty; make it a link to a folder
 outside the checkout if you want results kept. Stages are redone when the
