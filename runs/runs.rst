@@ -161,3 +161,4 @@ Records
 - ``top_outline.rst``: the SRAMs in back-to-back pairs on the fixed outline
 - ``top_routing.rst``: the global router over hardened blocks, the top's clock tree, the SRAM clocks and the spine height
 - ``top_eco.rst``: the ECO stage on the routed top, its stops and its repairs
+- ``top_antenna_strict.rst``: the kit's antenna deck made stricter on the top's GDS of top-route-5
