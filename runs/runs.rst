@@ -58,6 +58,7 @@ top-cts-7     top       clock tree       -1.789      -150.5  +0.099  n/a       n
 top-grt-8     top       global route     -1.729      -146.0  +0.076  2         n/a    805,245   594a60e
 top-route-7   top       detailed route   +0.090      0       -0.027  0         n/a    808,533   594a60e
 top-eco-5     top       ECO              +0.098      0       -0.043  0         n/a    n/a       e396319
+top-so-4      top       sign-off, FAIL   +0.098      0       -0.029  0         0      811,300   e396319
 tile-place-3  tile      placement        +0.495      0       +0.086  n/a       n/a    358,202   f19d325
 tile-cts-3    tile      clock tree       +0.245      0       +0.100  n/a       n/a    387,676   f19d325
 tile-grt-2    tile      global route     +0.078      0       +0.097  0         n/a    389,815   f19d325
@@ -121,6 +122,10 @@ columns come from the ECO stage's extraction before any change, with scan_en
 held (func). top-eco-5 is the ECO stage on top-route-7: 113 buffers and 6
 resizes for slew, capacitance and fanout, 25 hold buffers, one copy of a
 clock driver, 342 nets routed again with no marker, 2 antenna nets left.
+top-so-4 is the whole sign-off run of top-eco-5's layout: routing, drc, lvs
+and electrical pass but for their stale pending rows, slack misses hold by
+0.029 ns on one SRAM data pin at the fast corner, antenna on two nets, and
+ir stopped because its source points lay on the old outline's straps.
 handoff-1 is ``make handoff`` on the tile of tile-so-4 and the top of
 top-route-5, with the scripts of commit 7751665: both levels' GDS,
 netlists, SPEF at three corners (equal to sign-off's parasitics but for the
