@@ -140,10 +140,13 @@ $(1)-route: $(BUILD)/$(1)/route.odb
 $(1)-final: $(BUILD)/$(1)/final.odb
 $(1)-routed: $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.png
 
+# A level with a clock structure of its own brings its own clock tree stage
+CTS_SCRIPT_$(1) = $(firstword $(wildcard flow/$(1)/cts.tcl) flow/scripts/cts.tcl)
+
 $(BUILD)/$(1)/cts.odb: $(BUILD)/$(1)/detail_place.odb FORCE
-	@$(STAGE) $$@ $(BUILD)/$(1)/logs/cts.log $$< $$(STAGE_TCL_$(1)) flow/scripts/cts.tcl \
-	  $(wildcard flow/$(1)/cts_post.tcl) -- \
-	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/cts.tcl
+	@$(STAGE) $$@ $(BUILD)/$(1)/logs/cts.log $$< $$(STAGE_TCL_$(1)) $$(CTS_SCRIPT_$(1)) \
+	  $(wildcard flow/$(1)/cts_post.tcl flow/$(1)/clock_tree.tcl) -- \
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) $$(CTS_SCRIPT_$(1))
 
 $(BUILD)/$(1)/grt.odb: $(BUILD)/$(1)/cts.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/grt.log $$< $$(STAGE_TCL_$(1)) flow/scripts/grt.tcl \

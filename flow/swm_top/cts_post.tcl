@@ -1,82 +1,83 @@
-# SRAM clock pins ahead of the registers
-# The tree builder puts the SRAMs' clock pins with the clock gates and the
-# tiles and balances them to the registers, so they are clocked with the
-# registers or later, while the read paths into the lane registers need the
-# SRAMs clocked about 0.4 ns ahead of the mean register arrival. Each SRAM's
-# two clock pins move to a new buffer beside the SRAM, fed from the nearest
-# net up its branch of the tree whose arrival leaves room for that buffer.
-# Sourced by the clock tree stage after the tree is built and legalized.
-set sram_lead 0.4
-set lead_buffer sg13g2_buf_8
-# Delay of the new buffer and its wire, at the slow corner
-set lead_buffer_delay 0.18
-
-set block [ord::get_db_block]
+# Balance of the compute clock's taps
+# Every tap is timed at the slow corner by its registers' arrival (for a gate
+# tap, the registers behind its gates; for a tile, its pin plus the tile's own
+# latency; for an SRAM, its pins plus the lead they must have). Each tap that
+# leads the latest by more than half a pad buffer gets pad buffers ahead of
+# it, and the balance is measured again, up to three rounds.
+set tile_latencies [dict create slow [tile_latency MACRO_SLOW_LIBS] fast [tile_latency MACRO_FAST_LIBS]]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-proc slow_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
+clock_report $clk_taps "leaves built"
+foreach kind {register gate sram tile} {
+  set times {}
+  set latencies {}
+  foreach tap $clk_taps {
+    lassign $tap input - - name tap_kind
+    if {$tap_kind ne $kind} continue
+    set time [tap_arrival $tap]
+    lappend times $time
+    lappend latencies [expr {$time - [arrival $input max]}]
+  }
+  lassign [stats $times] low high
+  lassign [stats $latencies] latency_low latency_high
+  puts [format "leaves built, slow: %d %s taps from %.3f to %.3f ns, %.3f to %.3f ns after the tap's input" \
+    [llength $times] $kind $low $high $latency_low $latency_high]
 }
 
-# Mean arrival at the compute clock's registers, slow corner
-set sum 0.0
-set count 0
-foreach pin [get_pins -hierarchical */CLK] {
-  if {![string match sg13g2_sdf* [get_property [get_cells -of $pin] ref_name]]} continue
-  if {[lsearch -exact [get_full_name [get_property $pin clocks]] clk] < 0} continue
-  set sum [expr {$sum + [slow_arrival $pin]}]
-  incr count
-}
-set mean [expr {$sum / $count}]
-set target [expr {$mean - $sram_lead}]
-puts [format "SRAM clocks: mean arrival at %d registers %.3f ns, SRAM target %.3f ns" $count $mean $target]
-
-set master [[ord::get_db] findMaster $lead_buffer]
-set index 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} continue
-  set pins [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
-  set net [[lindex $pins 0] getNet]
-  set before [slow_arrival [get_pins "[$inst getName]/A_CLK"]]
-  # Up the branch until a net's driver leaves room for the new buffer
-  set feed ""
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set driver_inst [$driver getInst]
-    set arrival [slow_arrival [get_pins "[$driver_inst getName]/[[$driver getMTerm] getName]"]]
-    if {$arrival + $lead_buffer_delay <= $target} {
-      set feed $net
-      break
+# Branches first, from the hub down: each branch that leads its latest
+# sibling gets pads ahead of it, which serve the whole branch
+proc balance {name} {
+  set node $::clock_nodes($name)
+  lassign $node - x y - kind branches
+  if {$kind ne "node"} {
+    return [tap_arrival $node]
+  }
+  set times [lmap branch $branches { balance [lindex $branch 1] }]
+  set latest [tcl::mathfunc::max {*}$times]
+  foreach branch $branches time $times {
+    lassign $branch entry child
+    set count [expr {int(($latest - $time) / $::clock_pad_delay)}]
+    for {set step 0} {$step < $count} {incr step} {
+      add_buffer $::clock_pad_buffer [list $entry] {*}[pin_centre $entry] "${child}_branch_pad_$step"
+      incr ::pad_count
     }
-    set input [$driver_inst findITerm A]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
-    set net [$input getNet]
   }
-  if {$feed eq ""} {
-    error "no net up the clock branch of [$inst getName] arrives before [format %.3f [expr {$target - $lead_buffer_delay}]] ns"
-  }
-  # The buffer stands beside the clock pins
-  set box [[lindex $pins 0] getBBox]
-  set buffer [odb::dbInst_create $block $master "sram_clock_lead_$index"]
-  $buffer setLocation [expr {[$box xMax] + 2000}] [$box yMin]
-  $buffer setPlacementStatus PLACED
-  set lead_net [odb::dbNet_create $block "sram_clock_lead_$index"]
-  $lead_net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm X] connect $lead_net
-  foreach pin $pins {
-    $pin disconnect
-    $pin connect $lead_net
-  }
-  puts [format "SRAM clocks: %s from %s (%.3f ns), was %.3f ns" [$inst getName] [$feed getName] $arrival $before]
-  incr index
+  return $latest
 }
-global_connect
+set pad_count 0
+balance clk_hub
 detailed_placement
 estimate_parasitics -placement
+
+# The pads' own delay, as placed, for the rounds below
+set delays {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} continue
-  puts [format "SRAM clocks: %s A_CLK at %.3f ns" [$inst getName] [slow_arrival [get_pins "[$inst getName]/A_CLK"]]]
+  if {[string match *_branch_pad_* [$inst getName]]} {
+    lappend delays [expr {[arrival [$inst findITerm X] max] - [arrival [$inst findITerm A] max]}]
+  }
 }
+if {[llength $delays]} {
+  set clock_pad_delay [lindex [stats $delays] 2]
+}
+puts [format "tap balance, branches: %d pad buffers of %.3f ns" $pad_count $clock_pad_delay]
+
+# Then the taps, measured again each round
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [lmap tap $clk_taps { tap_arrival $tap }]
+  lassign [stats $arrivals] earliest latest
+  puts [format "tap balance, round %d: taps from %.3f to %.3f ns" $round $earliest $latest]
+  set pads 0
+  foreach tap $clk_taps time $arrivals {
+    lassign $tap input x y name
+    set count [expr {int(round(($latest - $time) / $clock_pad_delay))}]
+    for {set step 0} {$step < $count} {incr step} {
+      add_buffer $clock_pad_buffer [list $input] $x $y "${name}_pad_${round}_$step"
+      incr pads
+    }
+  }
+  puts "tap balance, round $round: $pads pad buffers"
+  if {$pads == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+clock_report $clk_taps "taps balanced"

@@ -34,18 +34,25 @@ set placement_improvement 0
 set scan_clock_chains {clk {40 56} fclk {57 57}}
 
 # Clock tree
-# As in the tile: leaves of at most 8 sinks for the kit's fanout limit, a
-# buffer every 100 um on the long wires. The tiles and SRAMs form the macro
-# tree, and the tiles' timing views carry their own insertion delay, which
-# the tree builder subtracts so that a tile's clock pin is reached early.
-# The die is 3.2 mm wide: with a buffer every 100 um, as in the tile, the
-# first tree had about 20 buffer levels and 5.9 ns of latency to the top's
-# registers. The tree builder counts the clock gates' clock pins as macro
-# sinks, which it clusters in fours up to 1.8 mm apart unless told otherwise.
+# Trunk, distribution, taps and pads are placed by the level's own script.
+# Repeaters stand at most 300 um apart, where a buf_16 stage and its wire take
+# about 0.1 ns at the slow corner. A tap serves at most 400 um a side and 64
+# sinks, so the builder's tree under it has at most eight clusters at its root
+# for the kit's fanout limit.
+set clock_tree_buffer sg13g2_buf_16
+set clock_tap_buffer sg13g2_buf_16
+set clock_pad_buffer sg13g2_buf_8
+set clock_pad_delay 0.1
+set clock_repeater_spacing 600
+set clock_segment_size 400
+set clock_segment_sinks 64
+set fclk_segment_sinks 32
+set sram_clock_lead 0.4
+
+# Leaves under the taps, grown by the tree builder as in the tile
 set cts_cluster_size 8
 set cts_cluster_diameter 50
-set cts_buffer_distance 250
-set cts_macro_args {-macro_clustering_size 8 -macro_clustering_max_diameter 50}
+set cts_buffer_distance 100
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set cts_tree_buffer sg13g2_buf_8
 set cts_root_buffer sg13g2_buf_8
