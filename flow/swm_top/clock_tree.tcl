@@ -96,10 +96,11 @@ proc add_buffer {master loads x y name} {
   return $buffer
 }
 
-# Sinks of a clock net by kind: {iterm x y} for registers, clock gates, SRAM
+# Sinks of a clock net by kind: {iterm x y} for registers, clock gates that
+# drive their registers directly, clock gates with a tree behind them, SRAM
 # clock pins and tile clock pins
 proc clock_sinks {net} {
-  set sinks [dict create register {} gate {} sram {} tile {}]
+  set sinks [dict create register {} gate {} tree_gate {} sram {} tile {}]
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] ne "INPUT"} continue
     set master [[[$iterm getInst] getMaster] getName]
@@ -108,7 +109,7 @@ proc clock_sinks {net} {
     } elseif {$master eq $::sram_master} {
       set kind sram
     } elseif {$master in $::clock_gate_masters} {
-      set kind gate
+      set kind [expr {[llength [gated_nets [list [list $iterm]]]] ? "tree_gate" : "gate"}]
     } else {
       set kind register
     }
@@ -391,7 +392,7 @@ proc tile_latency {variable} {
 proc tap_pins {tap} {
   lassign $tap - - - - kind sinks
   switch $kind {
-    gate {
+    gate - tree_gate {
       set pins {}
       foreach iterm $sinks {
         lappend pins {*}[gated_registers [$iterm getInst]]

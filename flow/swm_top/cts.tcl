@@ -11,11 +11,12 @@ set clock_buffer_count 0
 set regions [regions]
 
 # Compute clock taps
-# The registers and the clock gates of each region get taps of their own, so
-# that the gated registers, which come one gate later, can be balanced apart.
+# The registers, the clock gates and the clock gates with a tree behind them
+# get taps of their own in each region, so that the gated registers, which
+# come one gate (and perhaps a tree) later, can be balanced apart.
 set clk_sinks [clock_sinks [[$block findBTerm clk] getNet]]
 set clk_taps {}
-foreach kind {register gate} {
+foreach kind {register gate tree_gate} {
   dict for {region points} [by_region [dict get $clk_sinks $kind] $regions] {
     set index 0
     foreach segment [segments $points $clock_segment_size $clock_segment_sinks] {
@@ -56,7 +57,7 @@ set trunk_stages [trunk clk [lindex $hub 0] $spine_centre clk_trunk]
 # Fabric clock taps and distribution
 set fclk_sinks [clock_sinks [[$block findBTerm fclk] getNet]]
 set fclk_taps {}
-foreach kind {register gate} {
+foreach kind {register gate tree_gate} {
   set index 0
   foreach segment [segments [dict get $fclk_sinks $kind] $clock_segment_size $fclk_segment_sinks] {
     lappend fclk_taps [tap $clock_tap_buffer $segment "fclk_${kind}_$index" $kind]
@@ -77,11 +78,11 @@ estimate_parasitics -placement
 set leaf_nets {}
 foreach tap [concat $clk_taps $fclk_taps] {
   lassign $tap - - - name kind
-  if {$kind in {register gate}} {
+  if {$kind in {register gate tree_gate}} {
     lappend leaf_nets "${name}_net"
   }
 }
-lappend leaf_nets {*}[gated_nets [concat [dict get $clk_sinks gate] [dict get $fclk_sinks gate]]]
+lappend leaf_nets {*}[gated_nets [concat [dict get $clk_sinks tree_gate] [dict get $fclk_sinks tree_gate]]]
 clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -tree_buf $cts_tree_buffer -root_buf $cts_root_buffer

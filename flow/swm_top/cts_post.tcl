@@ -5,10 +5,16 @@
 # leads the latest by more than half a pad buffer gets pad buffers ahead of
 # it, and the balance is measured again, up to three rounds.
 set tile_latencies [dict create slow [tile_latency MACRO_SLOW_LIBS] fast [tile_latency MACRO_FAST_LIBS]]
+
+# Nominal delays
+# The derates are taken off until the constraints are read again, so that an
+# arrival here is the midpoint of early and late that the flat skew check
+# reads, also for the tiles, whose views give their latency without derates.
+unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 clock_report $clk_taps "leaves built"
-foreach kind {register gate sram tile} {
+foreach kind {register gate tree_gate sram tile} {
   set times {}
   set latencies {}
   foreach tap $clk_taps {
