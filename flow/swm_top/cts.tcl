@@ -38,11 +38,11 @@ dict for {sram points} $sram_pins {
 }
 
 # Distribution, hub and trunk
-# The distribution's root stands at the middle of the taps' extent, which is
-# west of the spine's centre, so that its farthest tap is as near as it can
-# be. The hub at the spine's centre drives it and the tiles' clock pins. The
-# tiles hang on the hub ahead of the distribution, because each tile's own
-# tree comes after its pin.
+# The distribution's root stands at the middle of the taps' extent, west of
+# the spine's centre, so that its farthest tap is as near as it can be. The
+# hub at the spine's centre drives it and a node for the tiles' clock pins,
+# which come ahead of the distribution because each tile's own tree follows
+# its pin.
 set distribution_root [distribution $clk_taps clk_tree]
 set tile_taps {}
 set index 0
@@ -50,7 +50,8 @@ foreach point [dict get $clk_sinks tile] {
   lappend tile_taps [tap $clock_tap_buffer [list $point] "clk_tile_$index" tile [lrange $point 1 2]]
   incr index
 }
-set hub [join_node [concat [list $distribution_root] $tile_taps] $spine_centre clk_hub]
+set tiles_node [join_node $tile_taps $spine_centre clk_tiles]
+set hub [join_node [list $distribution_root $tiles_node] $spine_centre clk_hub]
 lappend clk_taps {*}$tile_taps
 set trunk_stages [trunk clk [lindex $hub 0] $spine_centre clk_trunk]
 

@@ -67,15 +67,21 @@ if {[llength $delays]} {
 }
 puts [format "tap balance, branches: %d pad buffers of %.3f ns" $pad_count $clock_pad_delay]
 
-# Then the taps, measured again each round
+# Then the taps, measured again each round against the latest tap of the
+# first round. A pad's delay varies by a few tens of ps with its place, so a
+# moving target would climb with every tap that a round overshoots.
+set target ""
 for {set round 1} {$round <= 3} {incr round} {
   set arrivals [lmap tap $clk_taps { tap_arrival $tap }]
   lassign [stats $arrivals] earliest latest
-  puts [format "tap balance, round %d: taps from %.3f to %.3f ns" $round $earliest $latest]
+  if {$target eq ""} {
+    set target $latest
+  }
+  puts [format "tap balance, round %d: taps from %.3f to %.3f ns, target %.3f ns" $round $earliest $latest $target]
   set pads 0
   foreach tap $clk_taps time $arrivals {
     lassign $tap input x y name
-    set count [expr {int(round(($latest - $time) / $clock_pad_delay))}]
+    set count [expr {int(round(($target - $time) / $clock_pad_delay))}]
     for {set step 0} {$step < $count} {incr step} {
       add_buffer $clock_pad_buffer [list $input] $x $y "${name}_pad_${round}_$step"
       incr pads
