@@ -35,14 +35,15 @@ set scan_clock_chains {clk {40 56} fclk {57 57}}
 
 # Clock tree
 # Trunk, distribution, taps and pads are placed by the level's own script.
-# Repeaters stand at most 300 um apart, where a buf_16 stage and its wire take
-# about 0.1 ns at the slow corner. A tap serves at most 400 um a side and 64
-# sinks, so the builder's tree under it has at most eight clusters at its root
-# for the kit's fanout limit.
+# Repeaters stand at most 600 um apart, where a buf_16 stage with its wire
+# takes about 0.2 ns at the slow corner; at 400 um the insertion delay came
+# out 0.15 ns longer. A tap serves at most 400 um a side
+# and 64 sinks, so the builder's tree under it has at most eight clusters at
+# its root for the kit's fanout limit. A pad is a buf_8 of about 0.11 ns.
 set clock_tree_buffer sg13g2_buf_16
 set clock_tap_buffer sg13g2_buf_16
 set clock_pad_buffer sg13g2_buf_8
-set clock_pad_delay 0.1
+set clock_pad_delay 0.11
 set clock_repeater_spacing 600
 set clock_segment_size 400
 set clock_segment_sinks 64
