@@ -32,7 +32,7 @@ proc instances_of {master} {
 # Boxes where no clock buffer can stand, in microns: the macros with their
 # halos and the hard placement blockages (the channels between the tiles of
 # a row have one)
-proc macro_boxes {} {
+proc blocked_boxes {} {
   set boxes {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -55,7 +55,7 @@ proc free_point {x y} {
   set core [[ord::get_db_block] getCoreArea]
   set x [expr {min(max($x, [microns [$core xMin]] + 5), [microns [$core xMax]] - 15)}]
   set y [expr {min(max($y, [microns [$core yMin]] + 5), [microns [$core yMax]] - 5)}]
-  foreach box $::macro_boxes {
+  foreach box $::blocked_boxes {
     lassign $box x0 y0 x1 y1
     if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
     set moves [list [list [expr {$x0 - 1}] $y] [list [expr {$x1 + 1}] $y] \
@@ -161,7 +161,8 @@ proc segments {points size count} {
 }
 
 # Region boxes of the top, from the tiles and SRAMs: the west strip, one for
-# each SRAM column, the spine between the tile rows and the south strip
+# each SRAM column, the spine between the tile rows and the south strip. The
+# spine's centre is kept in spine_centre.
 proc regions {} {
   set core [[ord::get_db_block] getCoreArea]
   set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
@@ -462,4 +463,26 @@ proc clock_report {taps title} {
     puts [format "%s, %s: insertion delay %.3f ns, spread over every register and SRAM clock pin %.3f ns" \
       $title $corner $all_high [expr {$all_high - $all_low}]]
   }
+}
+
+# Buffers that drive more than limit loads on the clock nets get a stage of
+# buffers between them and their loads, each taking at most limit loads
+proc split_fanout {master limit} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      list $iterm {*}[pin_centre $iterm]
+    }]
+    if {[llength $loads] <= $limit} continue
+    set driver [[$net getFirstOutput] getInst]
+    set index 0
+    foreach group [segments $loads 1e9 $limit] {
+      add_buffer $master [lmap point $group { lindex $point 0 }] {*}[centroid $group] "[$driver getName]_split_$index"
+      incr index
+      incr count
+    }
+  }
+  return $count
 }

@@ -6,7 +6,7 @@ source $level_dir/clock_tree.tcl
 open_stage $out_dir/detail_place.odb
 estimate_parasitics -placement
 set block [ord::get_db_block]
-set macro_boxes [macro_boxes]
+set blocked_boxes [blocked_boxes]
 set clock_buffer_count 0
 set regions [regions]
 
@@ -88,6 +88,11 @@ clock_tree_synthesis -clk_nets $leaf_nets -sink_clustering_enable -sink_clusteri
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -tree_buf $cts_tree_buffer -root_buf $cts_root_buffer
 report_cts
+
+# Builder roots over the kit's fanout
+# Where a tap's segment is dense, the builder's root drives all 16 buffers of
+# the tree's fourth level. Those loads get buffers in groups of eight.
+puts "fanout split: [split_fanout $cts_tree_buffer $cts_cluster_size] buffers"
 detailed_placement
 estimate_parasitics -placement
 
