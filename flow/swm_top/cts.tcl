@@ -1,5 +1,4 @@
-# Clock tree stage of the top: trunk, distribution and taps placed by script,
-# leaves grown by the tree builder, then constraints and repair as in the tile
+# Clock tree stage of the top
 source [file dirname [info script]]/../scripts/common.tcl
 source $level_dir/clock_tree.tcl
 

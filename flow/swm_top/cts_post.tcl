@@ -1,9 +1,4 @@
-# Balance of the compute clock's taps
-# Every tap is timed at the slow corner by its registers' arrival (for a gate
-# tap, the registers behind its gates; for a tile, its pin plus the tile's own
-# latency; for an SRAM, its pins plus the lead they must have). Each tap that
-# leads the latest by more than half a pad buffer gets pad buffers ahead of
-# it, and the balance is measured again, up to three rounds.
+# Balance of the compute clock's taps, sourced by the top's clock tree stage
 set tile_latencies [dict create slow [tile_latency MACRO_SLOW_LIBS] fast [tile_latency MACRO_FAST_LIBS]]
 
 # Nominal delays
@@ -13,6 +8,8 @@ set tile_latencies [dict create slow [tile_latency MACRO_SLOW_LIBS] fast [tile_l
 unset_timing_derate
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Arrivals with the leaves built
 clock_report $clk_taps "leaves built"
 foreach kind {register gate tree_gate sram tile} {
   set times {}
@@ -30,8 +27,12 @@ foreach kind {register gate tree_gate sram tile} {
     [llength $times] $kind $low $high $latency_low $latency_high]
 }
 
-# Branches first, from the hub down: each branch that leads its latest
-# sibling gets pads ahead of it, which serve the whole branch
+# Branch pads
+# A tap is timed by the midpoint of its registers' arrivals at the slow
+# corner: for a gate tap the registers behind its gates, for an SRAM its pins
+# plus the lead they must have, for a tile its pin plus the tile's own
+# latency. From the hub down, each branch that leads its latest sibling gets
+# pads ahead of it, which serve the whole branch.
 proc balance {name} {
   set node $::clock_nodes($name)
   lassign $node - x y - kind branches
@@ -67,8 +68,9 @@ if {[llength $delays]} {
 }
 puts [format "tap balance, branches: %d pad buffers of %.3f ns" $pad_count $clock_pad_delay]
 
-# Then the taps, measured again each round against the latest tap of the
-# first round. A pad's delay varies by a few tens of ps with its place, so a
+# Tap pads
+# The taps are measured again in each round and padded up to the latest tap
+# of the first round. A pad's delay varies by a few tens of ps with its place, so a
 # moving target would climb with every tap that a round overshoots.
 set target ""
 for {set round 1} {$round <= 3} {incr round} {
