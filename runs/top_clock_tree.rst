@@ -113,8 +113,10 @@ unchanged copy of the scripts, passed, so the stage runs here are made from
 a copy of the committed scripts. That second whole run
 (commit 2e1cb89) met hold at both corners but left 15 builder roots under
 dense spine taps with 16 loads each, which the fanout split now mends
-(commit 7777004, top-cts-8). top-cts-9 is the same commit on the present
-placement, run up to the balanced tree, where no root needed a split.
+(commit 7777004, top-cts-8). The stage of commit 0264354, whose scripts
+differ only in comments, wrote the same ``cts.odb`` byte for byte. top-cts-9
+is commit 7777004 on the present placement, run up to the balanced tree,
+where no root needed a split.
 
 Figures
 -------
@@ -146,6 +148,20 @@ top-cts-7           new         fast    0.326   0.243       0.00 to 0.14   1.821
 top-cts-8           new         slow    0.582   0.277       0.38 to 0.47   3.516
 top-cts-8           new         fast    0.328   0.261       -0.02 to 0.13  1.821
 ==================  ==========  ======  ======  ==========  =============  ===========
+
+Each database was read as ``make clock-skew TIMING_INPUTS=placed`` reads a
+placement, but without the scratch tree::
+
+    env PLATFORM_DIR=... SRAM_LIB_DIR=... TILE_VIEWS=build/swm_tile/views OUT_DIR=OUT \
+      SOURCE_ODB=cts.odb SDC_FILE=constraints/swm_top_func.sdc SCRATCH_TREE=0 \
+      EDIT_SCRIPT=RENAME THREADS=3 openroad -no_init -exit -threads 3 tests/flat/top_views.tcl
+    env ... CORNER=slow MODE=func TOP_NETLIST=OUT/swm_top.v TOP_SPEF=OUT/swm_top_slow.spef \
+      TILE_NETLIST=build/swm_tile/final.v TILE_SPEF=slow_1p08V_125C.spef \
+      sta -no_init -no_splash -exit -threads 3 tests/skew/clock_skew.tcl
+
+where RENAME is a short edit script that renames every net named like an
+instance (see below), and the tile's SPEF is sign-off's extraction of the
+signed-off tile.
 
 Spread, top alone and max arrival are in ns. The SRAM lead is how far the
 SRAM pins are ahead of the mean arrival at every register of the top and the
