@@ -35,7 +35,7 @@ foreach kind {register gate tree_gate sram tile} {
 # pads ahead of it, which serve the whole branch.
 proc balance {name} {
   set node $::clock_nodes($name)
-  lassign $node - x y - kind branches
+  lassign $node - - - - kind branches
   if {$kind ne "node"} {
     return [tap_arrival $node]
   }
