@@ -13,11 +13,11 @@ own registers, 0.310 ns inside each tile, and SRAM clock pins only 0.06 to
 0.28 ns ahead of the mean register arrival. The builder also gave the fabric
 clock a root buffer with 16 loads, twice the kit's fanout limit.
 
-The builder balances the leaves of one cluster well, but over a whole die its
-levels differ by several buffers, and it has no way to place the SRAM pins
-0.4 ns early or the tiles' pins early by their own latency. So the top now
-builds the upper part of both trees itself and leaves only the leaves to the
-builder.
+The builder balances the registers of one cluster well, but over the whole
+die its tree left the top's own registers 0.9 ns apart, and it has no way to
+place the SRAM pins 0.4 ns early or the tiles' pins early by their own
+latency. So the top now builds the upper part of both trees itself and
+leaves only the leaves to the builder.
 
 Structure
 ---------
@@ -82,19 +82,21 @@ The whole stage on the new floorplan's placement (top-cts-8, commit 7777004,
     taps balanced, slow: insertion delay 3.496 ns, spread over every register and SRAM clock pin 0.563 ns
 
 The gate taps are the latest before balance, since their registers come a
-clock gate after the tap, and the tiles the earliest. 475
-pads went in, and no clock net drives more than eight loads (counted on
+clock gate after the tap, and the tiles the earliest. 475 pads went in, and no clock net drives more than eight loads (counted on
 ``cts.odb``, both ports included, each of which drives one buffer).
 
 How we got there
 ----------------
 
-The first structure (top-cts-5, commit b9ae9ac, present placement) balanced
-the distribution by counting buffer stages and fed the tiles straight from
-the hub. Stages of equal count still differed by their wires, so before
-balance the top's registers spread 1.137 ns, and the tap rounds, which
-chased each round's latest tap, put in about 1,100 pads and raised the
-insertion delay to 4.30 ns. The flat check read 0.708 ns, just over the
+A first try, not committed, balanced the distribution by counting buffer
+stages. Stages of equal count still differed by their wires, so the top's
+registers were 0.90 ns apart before any pad, and about 1,960 pads went in.
+The first committed structure (top-cts-5, commit b9ae9ac, present placement)
+measures instead: pads go ahead of whole branches and then of single taps.
+Its tiles hung straight on the hub, and each tap round aimed at that round's
+latest tap, which the overshoot of the round before had moved. Before
+balance its top registers spread 1.53 ns, 790 pads went in, and the
+insertion delay came to 4.30 ns. The flat check read 0.708 ns, just over the
 limit, and the SRAM pins 0.45 to 0.53 ns early, because the balance used the
 late (derated) arrival at the pins but took the tiles' latency from their
 view without derates.
@@ -113,8 +115,9 @@ unchanged copy of the scripts, passed, so the stage runs here are made from
 a copy of the committed scripts. That second whole run
 (commit 2e1cb89) met hold at both corners but left 15 builder roots under
 dense spine taps with 16 loads each, which the fanout split now mends
-(commit 7777004, top-cts-8). The stage of commit 0264354, whose scripts
-differ only in comments, wrote the same ``cts.odb`` byte for byte. top-cts-9
+(commit 7777004, top-cts-8). The stages of commits 0264354 and 717f21c,
+whose scripts differ from it only in comments and an unused field, wrote
+the same ``cts.odb`` byte for byte. top-cts-9
 is commit 7777004 on the present placement, run up to the balanced tree,
 where no root needed a split.
 
