@@ -84,12 +84,14 @@ pdngen
 # Each stack from an SRAM's Metal4 bars to TopMetal1 leaves a Metal5 pad, one
 # every 17.68 um along both TopMetal1 pairs, and the top's wires that cross an
 # SRAM have Metal5 alone. In run top-route-5, 221 markers were such wires
-# against those pads. The stacks within 60 um of a macro's ends stay, and in
-# between every fourth bar of each strap keeps its stack, so that no bar is
-# fed from more than 35 um along the macro's own grid. That frees about three
-# quarters of the pads over the middle of every SRAM.
+# against those pads, and with a stack on every fourth bar the clock
+# distribution's wire across the bottom row still met four of them (8 markers,
+# top-route-8). Only the stacks within 60 um of a macro's ends stay. The
+# middle of the macro is then fed along its own bars, which we estimate at
+# 3.7 mV on VDD! at the control block (review row R9); sign-off does not
+# resolve a macro's own grid, so that estimate is added to its IR figure.
 set stack_reach [expr {round(60.0 * $dbu)}]
-set stack_step 4
+set stack_step 0
 set removed 0
 set kept 0
 foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
@@ -115,7 +117,7 @@ foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
     set rank 0
     foreach item [lsort -integer -index 0 $vias] {
       lassign $item along via
-      if {min($along - $low, $high - $along) > $stack_reach && $rank % $stack_step != 0} {
+      if {min($along - $low, $high - $along) > $stack_reach && ($stack_step == 0 || $rank % $stack_step != 0)} {
         odb::dbSBox_destroy $via
         incr removed
       } else {
@@ -125,7 +127,7 @@ foreach cell [get_cells -filter "ref_name == RM_IHPSG13_2P_256x32_c2_bm_bist"] {
     }
   }
 }
-puts "SRAM via stacks: $kept vias kept at the macros' ends and on every ${stack_step}th bar, $removed removed"
+puts "SRAM via stacks: $kept vias kept, $removed removed"
 
 # The cells are placed later, so only the grid and the macros count here
 check_power_grid -net VDD -floorplanning
