@@ -1,5 +1,5 @@
-Top: the clock trees as a placed structure (top-cts-5 to top-cts-9)
-===================================================================
+Top: the clock trees as a placed structure (top-clock-1 to top-clock-5)
+======================================================================
 
 Cause
 -----
@@ -63,7 +63,7 @@ tile rows, the spine and the SRAM columns.
 * **Fabric clock.** The same taps, 32 pins at most, under a distribution
   whose root has four loads, and a trunk from the fclk port.
 
-The whole stage on the new floorplan's placement (top-cts-8, commit 7777004,
+The whole stage on the new floorplan's placement (top-clock-4, commit 7777004,
 3 threads) logs::
 
     clock structure: 277 buffers, 162 compute clock taps, 4 fabric clock taps, 2 trunk stages
@@ -91,7 +91,7 @@ How we got there
 A first try, not committed, balanced the distribution by counting buffer
 stages. Stages of equal count still differed by their wires, so the top's
 registers were 0.90 ns apart before any pad, and about 1,960 pads went in.
-The first committed structure (top-cts-5, commit b9ae9ac, present placement)
+The first committed structure (top-clock-1, commit b9ae9ac, present placement)
 measures instead: pads go ahead of whole branches and then of single taps.
 Its tiles hung straight on the hub, and each tap round aimed at that round's
 latest tap, which the overshoot of the round before had moved. Before
@@ -101,8 +101,8 @@ limit, and the SRAM pins 0.45 to 0.53 ns early, because the balance used the
 late (derated) arrival at the pins but took the tiles' latency from their
 view without derates.
 
-top-cts-6 (commit 10186f7) balances on nominal delays and gives clock gates
-with a tree behind them taps of their own. top-cts-7 (commit fd604bb) moves
+top-clock-2 (commit 10186f7) balances on nominal delays and gives clock gates
+with a tree behind them taps of their own. top-clock-3 (commit fd604bb) moves
 the tiles onto one node beside the hub, which drove four 600 um wires before,
 and aims the tap rounds at a fixed target. Repeaters 400 um apart gave 3.68
 ns of insertion delay against 3.52 ns at 600 um, with the same spread.
@@ -115,9 +115,9 @@ unchanged copy of the scripts, passed, so the stage runs here are made from
 a copy of the committed scripts. That second whole run
 (commit 2e1cb89) met hold at both corners but left 15 builder roots under
 dense spine taps with 16 loads each, which the fanout split now mends
-(commit 7777004, top-cts-8). The stages of commits 0264354 and 717f21c,
+(commit 7777004, top-clock-4). The stages of commits 0264354 and 717f21c,
 whose scripts differ from it only in comments and an unused field, wrote
-the same ``cts.odb`` byte for byte. top-cts-9
+the same ``cts.odb`` byte for byte. top-clock-5
 is commit 7777004 on the present placement, run up to the balanced tree,
 where no root needed a split.
 
@@ -130,7 +130,7 @@ and the signed-off tile's netlist and extracted parasitics. All figures are
 estimates, since nothing here was routed. "Present" is the placement that
 top-route-5 was built from, "new" the placement of the 2,968.80 x 2,290.68
 um outline. The flow's own tree on the new placement is the stock stage's
-database that came with that placement; top-cts-8 is read after its timing
+database that came with that placement; top-clock-4 is read after its timing
 repair, the others right after the tree.
 
 ==================  ==========  ======  ======  ==========  =============  ===========
@@ -138,18 +138,18 @@ run                 placement   corner  spread  top alone   SRAM lead      max a
 ==================  ==========  ======  ======  ==========  =============  ===========
 top-cts-4 (before)  present     slow    0.867   0.771       -0.01 to 0.37  5.038
 top-cts-4 (before)  present     fast    0.407   0.392       -0.05 to 0.20  2.373
-top-cts-5           present     slow    0.708   0.475       0.45 to 0.53   4.176
-top-cts-5           present     fast    0.377   0.353       -0.01 to 0.12  2.133
-top-cts-9           present     slow    0.647   0.271       0.41 to 0.51   3.886
-top-cts-9           present     fast    0.407   0.327       -0.01 to 0.14  2.045
+top-clock-1           present     slow    0.708   0.475       0.45 to 0.53   4.176
+top-clock-1           present     fast    0.377   0.353       -0.01 to 0.12  2.133
+top-clock-5           present     slow    0.647   0.271       0.41 to 0.51   3.886
+top-clock-5           present     fast    0.407   0.327       -0.01 to 0.14  2.045
 flow's own tree     new         slow    0.951   0.693       0.03 to 0.52   4.338
 flow's own tree     new         fast    0.525   0.420       -0.03 to 0.26  2.106
-top-cts-6           new         slow    0.610   0.291       0.39 to 0.48   3.804
-top-cts-6           new         fast    0.323   0.238       -0.03 to 0.12  1.947
-top-cts-7           new         slow    0.616   0.293       0.40 to 0.49   3.549
-top-cts-7           new         fast    0.326   0.243       0.00 to 0.14   1.821
-top-cts-8           new         slow    0.582   0.277       0.38 to 0.47   3.516
-top-cts-8           new         fast    0.328   0.261       -0.02 to 0.13  1.821
+top-clock-2           new         slow    0.610   0.291       0.39 to 0.48   3.804
+top-clock-2           new         fast    0.323   0.238       -0.03 to 0.12  1.947
+top-clock-3           new         slow    0.616   0.293       0.40 to 0.49   3.549
+top-clock-3           new         fast    0.326   0.243       0.00 to 0.14   1.821
+top-clock-4           new         slow    0.582   0.277       0.38 to 0.47   3.516
+top-clock-4           new         fast    0.328   0.261       -0.02 to 0.13  1.821
 ==================  ==========  ======  ======  ==========  =============  ===========
 
 Each database was read as ``make clock-skew TIMING_INPUTS=placed`` reads a
@@ -175,7 +175,7 @@ The stage's own summary lines, with the flow's parasitic estimate, against
 the stock stage on the same new placement:
 
 =====================================  ==============  ==============
-                                       flow's own      top-cts-8
+                                       flow's own      top-clock-4
 =====================================  ==============  ==============
 after the tree, setup WNS / TNS        -1.662 / -108.1 -1.463 / -57.0
 after the tree, hold fast WNS / TNS    -0.425 / -63.5  -0.145 / -27.1
@@ -197,7 +197,7 @@ Open and unchecked
   what Metal4 and Metal5 give, so the routed tree should come out faster;
   the balance between branches of different length can shift with it.
 * At the fast corner the SRAM pins are hardly ahead of the registers (-0.02
-  to 0.13 ns in top-cts-8), because the tile's own tree speeds up less than the
+  to 0.13 ns in top-clock-4), because the tile's own tree speeds up less than the
   top's buffers. The early clock then does not help the SRAM input pins' hold
   at that corner, and hold repair must do it.
 * The insertion delay is 3.5 ns at the slow corner, under half the period
