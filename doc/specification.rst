@@ -653,17 +653,29 @@ Clock tree
 ----------
 
 ``clk`` enters at the south edge in the channel between tiles 0 and 1 and runs
-north to the spine. From there the top's tree reaches the four tiles' clock pins
-on their spine edges, the feeders, the spine and the south-edge units. Each tile
-has its own tree, and the top's tree reaches each tile's clock pin early by that
-tile's insertion delay, so tile and top registers are clocked together. The SRAM
-clock pins are scheduled about 0.4 ns ahead of the mean register arrival, as the
-section on memories explains.
+north to the spine as a trunk of strong buffers, at most 600 um apart, to a hub
+at the spine's centre. The top builds the upper part of its tree itself. From
+the hub one node drives the four tiles' clock pins, and a balanced tree of
+``sg13g2_buf_16`` nodes, each at the middle of the taps below it, reaches one
+tap for each region: every 400 um segment of the west strip, the SRAM
+channels, the spine and the south strip (at most 64 clock pins each), each
+SRAM and each clock gate with a tree behind it. The tree builder grows only
+the leaves under each tap, in clusters of at most eight sinks, because the
+kit's fanout limit of 8 binds clock nets too.
+
+The taps are then balanced with pad buffers (``sg13g2_buf_8``, about 0.11 ns
+each) against one target arrival at the slow corner. A tile's tap aims at the
+middle of the tile's own register latency, so the tile's clock pin is reached
+early by that latency, and an SRAM's tap aims 0.4 ns ahead of the mean
+register arrival, as the section on memories explains. On the placed top the
+insertion delay is about 3.5 ns at the slow corner, under half the period.
+A tree that the builder grows from the port over the whole die gave 4.3 ns and
+spread the top's registers over 0.9 ns (run top-so-2).
 
 The skew target is 0.7 ns, measured flat over every register and SRAM clock pin
 of both levels, with the SRAM offset counted inside it. ``fclk`` drives only the
-slave and its side of the handshake, so its tree is small and stays at the south
-edge. In shift mode both clocks run through the same trees at 40 ns.
+slave and its side of the handshake. Its tree has the same taps, at most 32
+pins each, under a root with four loads. In shift mode both clocks run through the same trees at 40 ns.
 
 Scan
 ----
