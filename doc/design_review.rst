@@ -169,11 +169,16 @@ specification alone, and gave the rows below.
        sign-off's analysis ties all pin shapes of a macro together, so it
        would not see it.
      - serious
-     - Every fourth bar between the end zones keeps its stack, so no bar is
-       more than 35 um from one (1,920 of 5,120 vias kept). By the same
-       estimate the drop along the macro falls to well under 0.1 mV.
-     - sign-off's IR check of the top; the weakness that the analysis does not
-       resolve a macro's own grid stays listed in the README
+     - A stack on every fourth bar in between (1,920 of 5,120 vias) took the
+       estimate under 0.1 mV, but the clock distribution's wire across the
+       bottom SRAM row then met four of those pads, and the router left 8
+       markers there (top-route-8). The stacks stay at the ends only, and the
+       estimate of the macro's own drop (3.7 mV, 0.31 % of 1.2 V) is added to
+       sign-off's IR figure for the top. The sum stays within the top's share
+       of 1.5 %.
+     - sign-off's IR check of the top with the estimate added in the README;
+       the weakness that the analysis does not resolve a macro's own grid
+       stays listed there
    * - R10
      - The SRAM has three supply pins (VDD!, VDDARRAY! and VSS!). VDD! covers
        only the 47 um of each bar next to the signal pins and VDDARRAY! only

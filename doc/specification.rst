@@ -628,8 +628,11 @@ VDDARRAY! on the 84 um behind and VSS! across the whole macro. Its macro grid
 has one TopMetal1 pair 30 um and one 105.6 um from the macro's lower left
 corner, which cross both VDD bands in either orientation. Every stack to the
 bars leaves a Metal5 pad in the way of the top's wires across the SRAM, so
-stacks stand only within 60 um of the macro's ends and on every fourth bar in
-between. No bar is then more than 35 um from a stack. The processor's grid continues into
+stacks stand only within 60 um of the macro's ends. The middle of the macro
+is fed along its own bars, which a one-dimensional estimate from the kit's
+layout puts at 3.7 mV on VDD! at the control block. Sign-off's analysis
+ties all pin shapes of a macro together and does not see that drop, so it is
+added to the top's figure. The processor's grid continues into
 the block at its edges, so the sources for static IR analysis of the top are the
 ends of the TopMetal1 and TopMetal2 straps. For the tile alone the sources are
 its Metal4 strap pins, where the top's grid lands.
