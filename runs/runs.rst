@@ -59,6 +59,15 @@ top-grt-8     top       global route     -1.729      -146.0  +0.076  2         n
 top-route-7   top       detailed route   +0.090      0       -0.027  0         n/a    808,533   594a60e
 top-eco-5     top       ECO              +0.098      0       -0.043  0         n/a    n/a       e396319
 top-so-4      top       sign-off, FAIL   +0.098      0       -0.029  0         0      811,300   e396319
+top-eco-6     top       ECO, 3 rounds    +0.098      0       -0.043  0         n/a    n/a       07c19d4
+top-place-10  top       placement        -0.994      -3.84   -0.307  n/a       n/a    641,617   3095784
+top-cts-8     top       clock tree       -0.451      -33.05  +0.100  n/a       n/a    715,948   3095784
+top-grt-9     top       global route     -0.373      -28.26  +0.061  2         n/a    719,210   3095784
+top-route-8   top       detailed route   +0.124      0       +0.028  8         n/a    722,024   3095784
+top-place-11  top       placement        -0.994      -3.84   -0.307  n/a       n/a    641,617   3095784
+top-cts-9     top       clock tree       -0.531      -17.95  +0.100  n/a       n/a    717,383   3095784
+top-grt-10    top       global route     -0.245      -2.53   +0.100  0         n/a    720,057   3095784
+top-route-9   top       detailed route   +0.111      0       +0.028  0         n/a    722,980   3095784
 tile-place-3  tile      placement        +0.495      0       +0.086  n/a       n/a    358,202   f19d325
 tile-cts-3    tile      clock tree       +0.245      0       +0.100  n/a       n/a    387,676   f19d325
 tile-grt-2    tile      global route     +0.078      0       +0.097  0         n/a    389,815   f19d325
@@ -126,6 +135,19 @@ top-so-4 is the whole sign-off run of top-eco-5's layout: routing, drc, lvs
 and electrical pass but for their stale pending rows, slack misses hold by
 0.029 ns on one SRAM data pin at the fast corner, antenna on two nets, and
 ir stopped because its source points lay on the old outline's straps.
+top-eco-6 is the ECO stage in rounds on top-route-7: each round's hold repair
+judged two SRAM data pins mended on estimated wires, and each round's
+extraction found them 0.043 ns short again, so three rounds ended where one
+had; antenna repair left one net. top-place-10 to top-route-8 carry the
+top's placed clock structure (``top_clock_tree.rst``) with the grid's stacks
+on every fourth SRAM bar. top-route-8 left 8 markers, all of one clock
+distribution net on Metal5 against four of those stacks in the middle of the
+bottom SRAM row, and its ECO was stopped. top-place-11 to top-route-9 keep
+the stacks at the macros' ends only (review row R9) and route with no marker.
+Setup at the tree and at global route is with scan_en free, as before; the
+slack columns of the routes come from the ECO stage's extraction before any
+change, in func mode. Placement figures are the same for top-place-9 to
+top-place-11, since the clock and grid changes come after it.
 handoff-1 is ``make handoff`` on the tile of tile-so-4 and the top of
 top-route-5, with the scripts of commit 7751665: both levels' GDS,
 netlists, SPEF at three corners (equal to sign-off's parasitics but for the
