@@ -146,8 +146,8 @@ bottom SRAM row, and its ECO was stopped. top-place-11 to top-route-9 keep
 the stacks at the macros' ends only (review row R9) and route with no marker.
 Setup at the tree and at global route is with scan_en free, as before; the
 slack columns of the routes come from the ECO stage's extraction before any
-change, in func mode. Placement figures are the same for top-place-9 to
-top-place-11, since the clock and grid changes come after it.
+change, in func mode. The placement report gives the same figures for
+top-place-9 to top-place-11.
 handoff-1 is ``make handoff`` on the tile of tile-so-4 and the top of
 top-route-5, with the scripts of commit 7751665: both levels' GDS,
 netlists, SPEF at three corners (equal to sign-off's parasitics but for the
