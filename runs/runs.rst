@@ -138,7 +138,7 @@ ir stopped because its source points lay on the old outline's straps.
 top-eco-6 is the ECO stage in rounds on top-route-7: each round's hold repair
 judged two SRAM data pins mended on estimated wires, and each round's
 extraction found them 0.043 ns short again, so three rounds ended where one
-had; antenna repair left one net. top-place-10 to top-route-8 carry the
+had; after three antenna rounds in each, no net was left over the rule. top-place-10 to top-route-8 carry the
 top's placed clock structure (``top_clock_tree.rst``) with the grid's stacks
 on every fourth SRAM bar. top-route-8 left 8 markers, all of one clock
 distribution net on Metal5 against four of those stacks in the middle of the
