@@ -122,3 +122,32 @@ Open
   no antenna figure and no sign-off run on an ECO'd top. The final stage
   reads ``eco.odb`` and has been run only for the tile, whose final.odb,
   final.def, final.v and GDS came out the same byte for byte.
+
+Rounds on the new floorplan (top-eco-5 to top-eco-7)
+----------------------------------------------------
+
+On the floorplan of ``top_outline.rst`` and the tile of tile-so-5 the route
+ended with no marker (top-route-7), so the stage's first real run started
+clean. top-eco-5 put in 113 buffers and 6 resizes for slew, capacitance and
+fanout, 25 hold buffers and one copy of a clock driver, and routed 342 nets
+again with no marker. Its extraction afterwards found two SRAM data pins of
+port 0 short of hold by 0.043 ns, and two Metal2 nets over the antenna
+rule::
+
+    eco after, functional: setup slow worst slack 0.098 ns, TNS 0.000 ns
+    eco after, functional: hold fast worst slack -0.043 ns, TNS -0.059 ns
+    eco: router markers 0 before, 0 after; 2 nets over the antenna rules
+
+Sign-off of that layout (top-so-4) read the same pin at -0.029 ns and the
+same two nets. The resizer judges the nets that it changes by placement
+estimates, so the stage now works in rounds: each round starts from the
+extraction of the last one's routed changes, and antenna repair gets three
+rounds. top-eco-6 ran three rounds on top-route-7. Antenna repair then left
+no net, but each round's hold repair judged the two pins mended, by 0.047 ns
+on its estimates, and each extraction found them 0.043 ns short again, so
+the rounds did not help there.
+
+top-eco-7 ran on top-route-9, the layout with the placed clock structure,
+whose extraction showed no setup or hold miss before the ECO (+0.111 ns and
++0.028 ns). Its rounds were driven by antenna nets alone: 16 after the
+route, then 5, 3 and 1 across the rounds.
