@@ -18,20 +18,20 @@ Outline and layers
 
 .. generated outline
 
-The die is 3,197.28 x 2,464.56 um (7.88 mm2) and the core
-runs from (7.68, 7.56) to (3189.60, 2457.00) um (layout of top-route-5, commit 99ea6d5).
+The die is 2,968.80 x 2,290.68 um (6.80 mm2) and the core
+runs from (7.68, 7.56) to (2961.12, 2283.12) um (layout of top-eco-7, commit 3095784).
 The tiles and SRAMs are placed as follows, with corners in um from the die's
 lower left:
 
-=================  ===========  ==================  ==================
-block              orientation  lower left          upper right
-=================  ===========  ==================  ==================
-``u_tile0``        R0           (1601.76, 139.86)   (2348.16, 1031.94)
-``u_tile1``        R0           (2388.00, 139.86)   (3134.40, 1031.94)
-``u_tile2``        MX           (1601.76, 1437.66)  (2348.16, 2329.74)
-``u_tile3``        MX           (2388.00, 1437.66)  (3134.40, 2329.74)
-16 SRAMs (16 R90)               (87.68, 7.56)       (1511.05, 2456.75)
-=================  ===========  ==================  ==================
+=========================  ===========  ==================  ==================
+block                      orientation  lower left          upper right
+=========================  ===========  ==================  ==================
+``u_tile0``                R0           (1373.28, 60.48)    (2119.68, 952.56)
+``u_tile1``                R0           (2159.52, 60.48)    (2905.92, 952.56)
+``u_tile2``                MX           (1373.28, 1379.70)  (2119.68, 2271.78)
+``u_tile3``                MX           (2159.52, 1379.70)  (2905.92, 2271.78)
+16 SRAMs (8 MXR90, 8 R90)               (133.44, 7.56)      (1237.13, 2283.12)
+=========================  ===========  ==================  ==================
 
 .. end of generated outline
 
@@ -42,16 +42,16 @@ The SRAMs block Metal1 to Metal4 over their whole outline.
 
 .. generated layers
 
-Signal wire length by layer in mm, from sign-off's routing check in top-so-3 of commit 3d3750d and tile-so-4 of commit d9500ca:
+Signal wire length by layer in mm, from sign-off's routing check in top-so-5 and tile-so-6:
 
 =========  =======  =========
 layer          top  each tile
 =========  =======  =========
 Metal1         0.0        0.0
-Metal2     1,160.5      327.7
-Metal3     1,409.8      455.4
-Metal4     1,047.9      261.6
-Metal5     2,097.9        0.0
+Metal2     1,085.6      332.1
+Metal3     1,168.7      463.3
+Metal4       874.4      272.1
+Metal5     1,945.2        0.0
 TopMetal1      0.0        0.0
 TopMetal2      0.0        0.0
 =========  =======  =========
@@ -74,54 +74,54 @@ There are 1,551 signal pins: 652 on the west edge, 219 on the south edge, 680 on
 =====  =================  ====  =========  ======  =========  =======
 edge   ports              pins  direction  layer   from (um)  to (um)
 =====  =================  ====  =========  ======  =========  =======
-west   ``byp_in_data``     128  input      Metal3      13.02  2451.54
-west   ``byp_in_valid``      4  input      Metal3     133.14  2331.42
-west   ``ig1_data``        128  input      Metal3     260.40   736.26
-west   ``ig1_valid``         1  input      Metal3     740.04   740.04
-west   ``ig1_fstart``        1  input      Metal3     743.82   743.82
-west   ``ig0_data``        128  input      Metal3     747.18  1223.04
-west   ``ig0_valid``         1  input      Metal3    1226.82  1226.82
-west   ``ig0_fstart``        1  input      Metal3    1230.60  1230.60
-west   ``ig3_data``        128  input      Metal3    1233.96  1709.82
-west   ``ig3_valid``         1  input      Metal3    1713.60  1713.60
-west   ``ig3_fstart``        1  input      Metal3    1717.38  1717.38
-west   ``ig2_data``        128  input      Metal3    1720.74  2197.02
-west   ``ig2_valid``         1  input      Metal3    2200.80  2200.80
-west   ``ig2_fstart``        1  input      Metal3    2204.16  2204.16
-south  ``scan_in``          58  input      Metal2    1552.80  3187.68
-south  ``scan_out``         58  output     Metal2    1553.76  3188.64
-south  ``fclk``              1  input      Metal2    1611.84  1611.84
-south  ``frst_n``            1  input      Metal2    1619.04  1619.04
-south  ``hsel``              1  input      Metal2    1626.72  1626.72
-south  ``haddr``            16  input      Metal2    1634.40  1747.20
-south  ``htrans``            2  input      Metal2    1754.40  1762.08
-south  ``hwrite``            1  input      Metal2    1769.76  1769.76
-south  ``hsize``             3  input      Metal2    1776.96  1792.32
-south  ``hburst``            3  input      Metal2    1799.52  1814.40
-south  ``hprot``             4  input      Metal2    1822.08  1844.64
-south  ``hwdata``           32  input      Metal2    1852.32  2085.12
-south  ``hready``            1  input      Metal2    2092.80  2092.80
-south  ``hreadyout``         1  output     Metal2    2100.00  2100.00
-south  ``hrdata``           32  output     Metal2    2107.68  2340.48
-south  ``hresp``             1  output     Metal2    2348.16  2348.16
-south  ``rst_n``             1  input      Metal2    2363.04  2363.04
-south  ``clk``               1  input      Metal2    2367.84  2367.84
-south  ``test_mode``         1  input      Metal2    2388.00  2388.00
-south  ``scan_en``           1  input      Metal2    2408.16  2408.16
-east   ``byp_out_data``    128  output     Metal3     184.38  2285.22
-east   ``byp_out_valid``     4  output     Metal3     338.52  2131.50
-east   ``eg0_data``        128  output     Metal3     585.90   984.48
-east   ``eg1_data``        128  output     Metal3     587.16   985.74
-east   ``eg0_valid``         8  output     Metal3     633.36   987.42
-east   ``eg1_valid``         8  output     Metal3     634.62   988.68
-east   ``eg0_fstart``        1  output     Metal3     786.66   786.66
-east   ``eg1_fstart``        1  output     Metal3     787.92   787.92
-east   ``eg2_valid``         8  output     Metal3    1482.60  1836.66
-east   ``eg3_valid``         8  output     Metal3    1483.86  1837.92
-east   ``eg2_data``        128  output     Metal3    1485.12  1883.70
-east   ``eg3_data``        128  output     Metal3    1486.38  1884.96
-east   ``eg2_fstart``        1  output     Metal3    1683.36  1683.36
-east   ``eg3_fstart``        1  output     Metal3    1684.62  1684.62
+west   ``byp_in_data``     128  input      Metal3      13.02  2277.66
+west   ``byp_in_valid``      4  input      Metal3     124.32  2166.36
+west   ``ig1_data``        128  input      Metal3     242.76   684.60
+west   ``ig1_valid``         1  input      Metal3     687.96   687.96
+west   ``ig1_fstart``        1  input      Metal3     691.32   691.32
+west   ``ig0_data``        128  input      Metal3     694.68  1136.52
+west   ``ig0_valid``         1  input      Metal3    1140.30  1140.30
+west   ``ig0_fstart``        1  input      Metal3    1143.66  1143.66
+west   ``ig3_data``        128  input      Metal3    1147.02  1588.86
+west   ``ig3_valid``         1  input      Metal3    1592.22  1592.22
+west   ``ig3_fstart``        1  input      Metal3    1596.00  1596.00
+west   ``ig2_data``        128  input      Metal3    1599.36  2041.20
+west   ``ig2_valid``         1  input      Metal3    2044.56  2044.56
+west   ``ig2_fstart``        1  input      Metal3    2047.92  2047.92
+south  ``scan_in``          58  input      Metal2    1238.40  2959.20
+south  ``scan_out``         58  output     Metal2    1241.76  2960.16
+south  ``fclk``              1  input      Metal2    1383.36  1383.36
+south  ``frst_n``            1  input      Metal2    1390.56  1390.56
+south  ``hsel``              1  input      Metal2    1398.24  1398.24
+south  ``haddr``            16  input      Metal2    1405.92  1518.72
+south  ``htrans``            2  input      Metal2    1525.92  1533.60
+south  ``hwrite``            1  input      Metal2    1541.28  1541.28
+south  ``hsize``             3  input      Metal2    1548.48  1563.84
+south  ``hburst``            3  input      Metal2    1571.04  1585.92
+south  ``hprot``             4  input      Metal2    1593.60  1616.16
+south  ``hwdata``           32  input      Metal2    1623.84  1856.64
+south  ``hready``            1  input      Metal2    1864.32  1864.32
+south  ``hreadyout``         1  output     Metal2    1871.52  1871.52
+south  ``hrdata``           32  output     Metal2    1879.20  2112.00
+south  ``hresp``             1  output     Metal2    2119.68  2119.68
+south  ``rst_n``             1  input      Metal2    2135.04  2135.04
+south  ``clk``               1  input      Metal2    2139.84  2139.84
+south  ``test_mode``         1  input      Metal2    2159.52  2159.52
+south  ``scan_en``           1  input      Metal2    2179.68  2179.68
+east   ``byp_out_data``    128  output     Metal3     105.00  2227.68
+east   ``byp_out_valid``     4  output     Metal3     259.14  2073.54
+east   ``eg0_data``        128  output     Metal3     506.52   905.10
+east   ``eg1_data``        128  output     Metal3     507.78   906.36
+east   ``eg0_valid``         8  output     Metal3     553.56   908.04
+east   ``eg1_valid``         8  output     Metal3     554.82   909.30
+east   ``eg0_fstart``        1  output     Metal3     707.28   707.28
+east   ``eg1_fstart``        1  output     Metal3     708.54   708.54
+east   ``eg2_valid``         8  output     Metal3    1424.22  1778.70
+east   ``eg3_valid``         8  output     Metal3    1425.48  1779.96
+east   ``eg2_data``        128  output     Metal3    1427.58  1825.74
+east   ``eg3_data``        128  output     Metal3    1428.84  1827.00
+east   ``eg2_fstart``        1  output     Metal3    1624.98  1624.98
+east   ``eg3_fstart``        1  output     Metal3    1626.24  1626.24
 =====  =================  ====  =========  ======  =========  =======
 
 .. end of generated pins
@@ -147,19 +147,19 @@ much later than the pin.
 
 The arrival of the rising edge at each clock pin, midway between its early
 and late times, from flat timing of the final netlists with sign-off's
-parasitics of top-route-5, commit 99ea6d5, in ns from the clock port:
+parasitics of top-eco-7, commit 3095784, in ns from the clock port:
 
 ========  ======  ===============  =====  ========  =====  ======
 clock     corner  sinks             pins  earliest   mean  latest
 ========  ======  ===============  =====  ========  =====  ======
-``clk``   slow    top registers     6199     3.812  4.322   4.725
-``clk``   slow    tile registers   13400     3.566  3.998   4.297
-``clk``   slow    SRAM clock pins     32     3.817  3.941   4.038
-``clk``   fast    top registers     6199     1.561  1.795   1.952
-``clk``   fast    tile registers   13400     1.529  1.704   1.814
-``clk``   fast    SRAM clock pins     32     1.599  1.660   1.738
-``fclk``  slow    top registers       85     0.741  0.750   0.761
-``fclk``  fast    top registers       85     0.291  0.295   0.299
+``clk``   slow    top registers     6199     2.592  2.853   3.135
+``clk``   slow    tile registers   13400     2.866  3.036   3.120
+``clk``   slow    SRAM clock pins     32     2.218  2.366   2.470
+``clk``   fast    top registers     6199     1.148  1.267   1.383
+``clk``   fast    tile registers   13400     1.242  1.310   1.342
+``clk``   fast    SRAM clock pins     32     1.030  1.062   1.093
+``fclk``  slow    top registers       85     0.767  0.781   0.799
+``fclk``  fast    top registers       85     0.337  0.344   0.352
 ========  ======  ===============  =====  ========  =====  ======
 
 .. end of generated insertion
@@ -192,14 +192,14 @@ table gives that register and the mean, in ns from the clock pin:
 
 .. generated references
 
-=====  ========  ======================================================  =====  =====  =====
-mode   clock     reference register clock pin                             slow    typ   fast
-=====  ========  ======================================================  =====  =====  =====
-func   ``clk``   ``g_feeder[0].u_feeder.bypass_data[14]$_DFF_PN0_/CLK``  4.322  2.688  1.795
-func   ``fclk``  ``u_config.u_slave.request_wdata[8]$_DFFE_PP_/CLK``     0.750  0.461  0.295
-shift  ``clk``   ``g_feeder[0].u_feeder.bypass_data[14]$_DFF_PN0_/CLK``  4.322  2.688  1.795
-shift  ``fclk``  ``u_config.u_slave.request_wdata[8]$_DFFE_PP_/CLK``     0.750  0.461  0.295
-=====  ========  ======================================================  =====  =====  =====
+=====  ========  =============================================================================================  =====  =====  =====
+mode   clock     reference register clock pin                                                                    slow    typ   fast
+=====  ========  =============================================================================================  =====  =====  =====
+func   ``clk``   ``u_middle.g_switch[2].u_switch.g_stage[2].u_switch.g_switch[0].upper_out[10]$_DFF_PN0_/CLK``  2.853  1.833  1.267
+func   ``fclk``  ``u_config.u_slave.request_wdata[12]$_DFFE_PP_/CLK``                                           0.781  0.498  0.344
+shift  ``clk``   ``u_middle.g_switch[2].u_switch.g_stage[2].u_switch.g_switch[0].upper_out[10]$_DFF_PN0_/CLK``  2.853  1.833  1.267
+shift  ``fclk``  ``u_config.u_slave.request_wdata[12]$_DFFE_PP_/CLK``                                           0.781  0.498  0.344
+=====  ========  =============================================================================================  =====  =====  =====
 
 .. end of generated references
 
@@ -265,21 +265,21 @@ to join the block's:
 ===  =========  =============
 net  layer      source points
 ===  =========  =============
-VDD  TopMetal1            122
-VDD  TopMetal2             64
-VSS  TopMetal1            120
-VSS  TopMetal2             66
+VDD  TopMetal1             68
+VDD  TopMetal2             60
+VSS  TopMetal1             68
+VSS  TopMetal2             60
 ===  =========  =============
 
 The 3% static drop per rail is shared out as 1.5% in each level, since
 the drops of the tile and the top add:
 
-===  ===============================  =====  =================================  =====  =====
-net  top, top-so-3 of commit 3d3750d  share  tile, tile-so-4 of commit d9500ca  share  sum
-===  ===============================  =====  =================================  =====  =====
-VDD  0.84% (10.1 mV)                  1.5%   0.06% (0.767 mV)                   1.5%   0.91%
-VSS  0.86% (10.3 mV)                  1.5%   0.07% (0.844 mV)                   1.5%   0.93%
-===  ===============================  =====  =================================  =====  =====
+===  ===============  =====  ================  =====  =====
+net  top, top-so-5    share  tile, tile-so-6   share  sum
+===  ===============  =====  ================  =====  =====
+VDD  0.88% (10.6 mV)  1.5%   0.07% (0.844 mV)  1.5%   0.95%
+VSS  0.89% (10.7 mV)  1.5%   0.07% (0.872 mV)  1.5%   0.97%
+===  ===============  =====  ================  =====  =====
 
 .. end of generated grid
 
@@ -287,18 +287,18 @@ The chip's own drop must be budgeted on top of these figures.
 
 .. generated power
 
-Sign-off's power in top-so-3 of commit 3d3750d, from the testbench's sustained workload
+Sign-off's power in top-so-5, from the testbench's sustained workload
 (``test=workload,seed=11``) in func mode at the ``typ_1p20V_25C`` corner. Each tile is
-counted at the power of its own run (tile-so-4 of commit d9500ca):
+counted at the power of its own run (tile-so-6):
 
-=================================  ==========
-part                               power (mW)
-=================================  ==========
-top's own cells                          93.4
-16 SRAMs                                105.9
-4 tiles                                 142.8
-total, top-so-3 of commit 3d3750d       342.1
-=================================  ==========
+===============  ==========
+part             power (mW)
+===============  ==========
+top's own cells        93.2
+16 SRAMs              105.9
+4 tiles               142.6
+total, top-so-5       341.6
+===============  ==========
 
 .. end of generated power
 
@@ -351,15 +351,15 @@ The figures below are in ns, the model's slack less the flat one:
 
 .. generated model
 
-From ``make model-timing`` on the views of top-route-5, commit 99ea6d5:
+From ``make model-timing`` on the views of top-eco-7, commit 3095784:
 
 ============  =========  ========  ==============  ==============
 mode, corner  top setup  top hold  worst boundary  within margins
 ============  =========  ========  ==============  ==============
-func, slow       -0.003     0.000          -1.307  fail
-func, fast        0.005     0.000           0.174  fail
-shift, slow      -0.003     0.000           0.489  fail
-shift, fast       0.005     0.000           0.152  fail
+func, slow        0.000     0.000          -2.090  fail
+func, fast       -0.001     0.000           0.167  fail
+shift, slow      -0.001     0.000           0.515  fail
+shift, fast      -0.001     0.000           0.174  fail
 ============  =========  ========  ==============  ==============
 
 .. end of generated model
@@ -367,8 +367,7 @@ shift, fast       0.005     0.000           0.152  fail
 Where a row fails, chip timing must use the flat netlists. On the layout
 above the model misses the boundary margin for two reasons. Its arcs carry no
 dependence on the input slew, neither at the data pins nor at ``clk``, while
-the top drives some tile pins over long wires with slews well over 1 ns and
-the clock pin of ``u_tile1`` with a slew several times that of the others.
+the top drives some tile pins over long wires with slow slews.
 And one model serves both modes, so in functional mode ``rst_n`` carries the
 test mode's reset path to every flip-flop and reads far worse than flat.
 

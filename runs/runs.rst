@@ -68,6 +68,9 @@ top-place-11  top       placement        -0.994      -3.84   -0.307  n/a       n
 top-cts-9     top       clock tree       -0.531      -17.95  +0.100  n/a       n/a    717,383   3095784
 top-grt-10    top       global route     -0.245      -2.53   +0.100  0         n/a    720,057   3095784
 top-route-9   top       detailed route   +0.111      0       +0.028  0         n/a    722,980   3095784
+top-eco-7     top       ECO, 3 rounds    +0.109      0       +0.050  0         n/a    724,971   3095784
+top-so-5      top       sign-off, FAIL   +0.109      0       +0.049  0         0      724,971   3095784
+tile-so-6     tile      sign-off, PASS   +0.229      0       +0.089  0         0      389,842   9f7786f
 tile-place-3  tile      placement        +0.495      0       +0.086  n/a       n/a    358,202   f19d325
 tile-cts-3    tile      clock tree       +0.245      0       +0.100  n/a       n/a    387,676   f19d325
 tile-grt-2    tile      global route     +0.078      0       +0.097  0         n/a    389,815   f19d325
@@ -144,6 +147,13 @@ on every fourth SRAM bar. top-route-8 left 8 markers, all of one clock
 distribution net on Metal5 against four of those stacks in the middle of the
 bottom SRAM row, and its ECO was stopped. top-place-11 to top-route-9 keep
 the stacks at the macros' ends only (review row R9) and route with no marker.
+top-eco-7 is the ECO stage in rounds on top-route-9: 154 cells added and 4
+resized, 214 nets routed again, no marker, one antenna net left. top-so-5 is
+the whole sign-off run of its layout with ``--record``, which renewed the top's
+rows of ``runs/signoff.csv``: 28 checks pass, antenna is open on one net and
+clocks fails on the clock slew at the typical corner. Its area column is the
+standard-cell area that sign-off reports. tile-so-6 is the tile of tile-so-5
+run again in the main build tree, where the top's levels check reads it.
 Setup at the tree and at global route is with scan_en free, as before; the
 slack columns of the routes come from the ECO stage's extraction before any
 change, in func mode. The placement report gives the same figures for
