@@ -140,3 +140,17 @@ stricter copy catches a diode that joins late. That rests on the top's
 result against sign-off's 20 nets. The kit's unchanged deck was not run
 on the top. Net names inside the tiles and SRAMs are guesses, and the
 top's final layout on the tile of tile-so-5 has not been checked yet.
+
+On the final layout (top-antenna-3)
+-----------------------------------
+
+``make antenna-strict`` on the GDS of top-eco-7 (commit 3095784) took 15
+minutes and failed with 17 nets over a ratio of 220, against 372 on the GDS
+of top-route-5, and no marker of another rule::
+
+    OVER Ant.b Metal2 to TopMetal2: ratio 352.6 (Metal2 349, Metal1 4), 2 gates at (2412.68, 1403.18), (2412.68, 1405.14)
+    FAIL antenna_strict swm_top: nets over an antenna ratio of 220: 17, other markers: 0
+
+Most of them are Metal2 wires to gates inside the tiles within about 30 um
+of their link edges (y = 923 to 929 um and 1,403 to 1,409 um), where the
+tile's input diodes stand further away than the gate that the deck counts.

@@ -1,3 +1,45 @@
+Top: whole sign-off run on the fixed outline (top-so-5)
+=======================================================
+
+``signoff run signoff/swm_top.toml -j 12 --record`` on the layout of
+top-eco-7 (scripts of commit 3095784), both modes, 20 minutes on this
+machine. Its verdict was SIGNOFF FAIL::
+
+    SIGNOFF FAIL swm_top (not signed off): 28 passed; failed: clocks; open: antenna; not applicable: frozen, rebuilt, faults, record
+    OPEN  antenna      net5138 on Metal2 at place16962/A (ratio 370.80, at most 200.00)
+    FAIL  clocks       slew/func/typ_1p20V_25C: 248.45 ps (at most 150), u_config.u_regs.g_delay[1].value[0]$_DFF_PN0_/CLK; 210 of 6284 pins over
+
+Every check that top-so-3 left open on the old layout passes here: routing,
+DRC (the kit's deck, no marker), LVS, slack, electrical and IR.
+
+=============================  ====================  ====================
+figure                         top-so-3              top-so-5
+=============================  ====================  ====================
+die                            3,197 x 2,465 um      2,969 x 2,291 um
+setup, func, slow              -1.810 ns             +0.109 ns
+hold, func, fast               -0.080 ns             +0.049 ns
+router markers                 889                   0
+DRC markers, kit's deck        59                    0
+LVS                            13 shorts             clean
+antenna nets                   20                    1
+IR drop, worst rail            0.86 %                0.89 %
+power at the workload          342 mW                342 mW
+=============================  ====================  ====================
+
+The clock slew miss is at the typical corner only; the slow and fast corners
+pass. Its cause has not been traced. The IR figure leaves out the drop along
+the SRAMs' own bars, since the analysis ties a macro's pin shapes together;
+with the via stacks at the macros' ends only, the design review estimates it
+at 3.7 mV (row R9).
+
+The project's own checks on the same layout and parasitics: flat timing
+passes in both modes at both corners (+0.109 ns setup, +0.049 ns hold), the
+link report passes, scan shift through all 58 chains and the four-state
+simulation pass. Clock skew misses at the slow corner (0.917 ns, SRAM clock
+pins 0.51 to 0.76 ns early) and passes at the fast corner (0.353 ns). Model
+timing misses at the tile boundaries, and the stricter antenna deck finds 17
+nets over 220.
+
 Top: whole sign-off run of the routed layout (top-so-2)
 =======================================================
 
