@@ -152,5 +152,6 @@ of top-route-5, and no marker of another rule::
     FAIL antenna_strict swm_top: nets over an antenna ratio of 220: 17, other markers: 0
 
 Most of them are Metal2 wires to gates inside the tiles within about 30 um
-of their link edges (y = 923 to 929 um and 1,403 to 1,409 um), where the
-tile's input diodes stand further away than the gate that the deck counts.
+of their link edges (y = 923 to 929 um and 1,403 to 1,409 um). Their cause
+has not been traced; the tile's input diodes stand up to 51 um from their
+pins, and the stricter deck counts a diode only from the layer that joins it.
