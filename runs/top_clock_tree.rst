@@ -215,3 +215,26 @@ Open and unchecked
   buffer trees (``*_tree_spine_*``) and the old SRAM lead buffers have such
   names, so every flat figure here was read with those nets renamed in a
   copy of the database.
+
+On the routed top (top-so-5)
+----------------------------
+
+The structure went through the flow as the top's clock tree stage of
+top-cts-9 (commit 3095784), then global route, detailed route and the ECO
+(top-eco-7). The project's flat check on the routed, extracted top read::
+
+    unit       pins  min (ns)  max (ns) mean (ns)    spread
+    top        6199     2.592     3.135     2.853     0.543
+    u_tile0    3350     2.868     3.120     3.036     0.252
+    sram         32     2.218     2.470     2.366     0.252
+    all       19631     2.218     3.135     2.977     0.917
+    SRAM clock pins against the mean register arrival: -0.760 to -0.508 ns, mean -0.612 ns
+
+The insertion delay fell from the estimated 3.5 ns to about 3.0 ns, because
+the routed clock wires have less resistance than the placement estimate, and
+the branches did not shrink alike: the SRAM taps, balanced to lead by 0.4 ns,
+now lead by 0.61 ns on average, and the top's registers spread 0.543 ns
+instead of 0.277 ns. The check fails at the slow corner (0.917 ns) and
+passes at the fast one (0.353 ns). With the SRAM pins at their planned lead
+the same arrivals would spread about 0.56 ns. The next step is to balance
+the SRAM taps again on extracted wires, in the ECO stage.
