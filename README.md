@@ -39,7 +39,7 @@ at a ratio of 370.8 against 200) and fails clocks (210 of 6,284 register
 clock pins over the 150 ps clock slew limit at the typical corner only).
 Both stand in `signoff/pending`.
 
-Since the last landing the top moved onto the fixed outline of 2,968.80 x
+Compared with its earlier layout (top-route-5), the top moved onto the fixed outline of 2,968.80 x
 2,290.68 um with its SRAM columns in back-to-back pairs
 (`runs/top_outline.rst`), took the re-hardened tile, got a placed clock
 structure (`runs/top_clock_tree.rst`) and an ECO stage in rounds
