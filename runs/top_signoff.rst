@@ -27,7 +27,9 @@ power at the workload          342 mW                342 mW
 =============================  ====================  ====================
 
 The clock slew miss is at the typical corner only; the slow and fast corners
-pass. Its cause has not been traced. The IR figure leaves out the drop along
+pass. The worst pin is one of 8 registers that the clock gate
+``u_config.u_regs.g_delay[1].u_gate`` (``sg13g2_slgcp_1``) drives over a
+65 x 72 um box with no buffer behind it. The IR figure leaves out the drop along
 the SRAMs' own bars, since the analysis ties a macro's pin shapes together;
 with the via stacks at the macros' ends only, the design review estimates it
 at 3.7 mV (row R9).

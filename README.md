@@ -96,9 +96,12 @@ row R9) is added above by hand.
   of 0.4 ns. The top's own registers spread 0.543 ns and each tile 0.252 ns.
   With the SRAMs at their planned lead the spread would be about 0.56 ns. The
   fix is to balance the SRAM taps on extracted wires in the ECO stage.
-- Clock slew at the typical corner: 210 register clock pins over 150 ps,
-  the worst at `u_config.u_regs.g_delay[1].value[0]`. The cause has not been
-  traced yet.
+- Clock slew at the typical corner: 210 register clock pins over 150 ps.
+  The worst, `u_config.u_regs.g_delay[1].value[0]`, is one of 8 registers
+  that a clock gate (`sg13g2_slgcp_1`, the kit's only size) drives over a
+  65 x 72 um box with no buffer behind it. The gates with fewer than nine
+  registers get no tree of their own; a buffer behind each such gate, or its
+  registers placed closer, is the fix.
 - One net over the antenna rule after the ECO's antenna rounds, and 17 nets
   over a ratio of 220 under the kit's deck made stricter, most of them Metal2
   to gates inside the tiles within 30 um of their link edges
