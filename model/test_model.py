@@ -17,7 +17,7 @@ SPECIAL_GAINS = (0, 1, 127, 128, 255)
 SPECIAL_SAMPLES = (-128, -1, 0, 127)
 
 
-# Helpers
+# Case builders
 
 def random_map(rng, slots, idle=0.3, gains=None):
     """Any map within the multicast rule, with unicast and multicast mixed."""

@@ -55,7 +55,7 @@ tile rows, the spine and the SRAM columns.
   and its loads, eight loads each, before the balance.
 * **Balance.** With the derates taken off, each tap is timed by the midpoint
   of its registers' arrivals at the slow corner (a gate tap by the registers
-  behind its gates, an SRAM tap by its pins plus the 0.4 ns lead, a tile tap
+  behind its gates, an SRAM tap by its pins plus the 0.4 ns advance, a tile tap
   by its pin plus the midpoint of the tile's own latency). Pad buffers
   (buf_8, about 0.11 ns each) go first ahead of whole branches, from the hub
   down, and then ahead of single taps, in up to three rounds aimed at the
@@ -78,7 +78,7 @@ The whole stage on the new floorplan's placement (top-clock-4, commit 7777004,
     tap balance, round 1: taps from 3.015 to 3.388 ns, target 3.388 ns
     tap balance, round 2: taps from 3.257 to 3.441 ns, target 3.388 ns
     taps balanced, slow: top registers 6204, 3.215 to 3.492 ns, spread 0.277 ns, mean 3.379 ns
-    taps balanced, slow: SRAM clock pins lead the top's mean register arrival by 0.356 to 0.446 ns
+    taps balanced, slow: SRAM clock pins run ahead of the top's mean register arrival by 0.356 to 0.446 ns
     taps balanced, slow: insertion delay 3.496 ns, spread over every register and SRAM clock pin 0.563 ns
 
 The gate taps are the latest before balance, since their registers come a
@@ -134,7 +134,7 @@ database that came with that placement; top-clock-4 is read after its timing
 repair, the others right after the tree.
 
 ==================  ==========  ======  ======  ==========  =============  ===========
-run                 placement   corner  spread  top alone   SRAM lead      max arrival
+run                 placement   corner  spread  top alone   SRAM advance   max arrival
 ==================  ==========  ======  ======  ==========  =============  ===========
 top-cts-4 (before)  present     slow    0.867   0.771       -0.01 to 0.37  5.038
 top-cts-4 (before)  present     fast    0.407   0.392       -0.05 to 0.20  2.373
@@ -166,7 +166,7 @@ where RENAME is a short edit script that renames every net named like an
 instance (see below), and the tile's SPEF is sign-off's extraction of the
 signed-off tile.
 
-Spread, top alone and max arrival are in ns. The SRAM lead is how far the
+Spread, top alone and max arrival are in ns. The SRAM advance is how far the
 SRAM pins are ahead of the mean arrival at every register of the top and the
 tiles. Each tile's own registers spread 0.310 ns at the slow corner and 0.130
 ns at the fast corner in every run.
@@ -203,7 +203,7 @@ Open and unchecked
 * The insertion delay is 3.5 ns at the slow corner, under half the period
   but not well under. The farthest taps (the west strip's corners) lie about
   3.5 mm of wire from the hub, and the branches to near taps carry 475 pads.
-* The flat SRAM lead comes out 0.43 ns on average, not 0.40, because the
+* The flat SRAM advance comes out 0.43 ns on average, not 0.40, because the
   balance centres each tile on the middle of its latency range while the
   tiles' registers, two thirds of all, lie 0.05 ns after it on average.
 * The stage has not run through ``make`` on the new floorplan: the top's
@@ -212,7 +212,7 @@ Open and unchecked
 * The flat check reads a placed database only if no net is named like an
   instance, since the SPEF reader then takes the net's nodes for the
   instance's pins. The stage's own nets end in ``_net``, but the placement's
-  buffer trees (``*_tree_spine_*``) and the old SRAM lead buffers have such
+  buffer trees (``*_tree_spine_*``) and the old SRAM advance buffers have such
   names, so every flat figure here was read with those nets renamed in a
   copy of the database.
 
@@ -232,9 +232,9 @@ top-cts-9 (commit 3095784), then global route, detailed route and the ECO
 
 The insertion delay fell from the estimated 3.5 ns to about 3.0 ns, because
 the routed clock wires have less resistance than the placement estimate, and
-the branches did not shrink alike: the SRAM taps, balanced to lead by 0.4 ns,
-now lead by 0.61 ns on average, and the top's registers spread 0.543 ns
+the branches did not shrink alike: the SRAM taps, balanced to run 0.4 ns ahead,
+now run 0.61 ns ahead on average, and the top's registers spread 0.543 ns
 instead of 0.277 ns. The check fails at the slow corner (0.917 ns) and
-passes at the fast one (0.353 ns). With the SRAM pins at their planned lead
+passes at the fast one (0.353 ns). With the SRAM pins at their planned advance
 the same arrivals would spread about 0.56 ns. The next step is to balance
 the SRAM taps again on extracted wires, in the ECO stage.

@@ -143,7 +143,7 @@ running when the run was stopped, so the top has no
 route.odb, GDS or sign-off run. Two causes are left to work on. The Metal4
 shorts are where top-route-1's probe put them, behind the tiles' link edges,
 and the north tiles' link-edge pins are counted inside the tiles by the
-global router (see top-grt-4), whose guides then lead into the tile. The
+global router (see top-grt-4), whose guides then run into the tile. The
 Metal5 markers of top-route-3 (798) were not located. In top-route-1's probe
 (the 260 um spine, after its second iteration) 1,016 of the 1,067 Metal5
 markers were against VDD or VSS, for example at x = 115.9 and 121.9 um over

@@ -388,7 +388,7 @@ proc tile_latency {variable} {
 }
 
 # Clock pins whose arrival a tap sets, with an offset: its own sinks, the
-# registers behind its clock gates, the SRAM pins counted at the lead that
+# registers behind its clock gates, the SRAM pins counted at the advance that
 # they must have, the tile's pin counted at the tile's own latency
 proc tap_pins {tap} {
   lassign $tap - - - - kind sinks
@@ -457,7 +457,7 @@ proc clock_report {taps title} {
     puts [format "%s, %s: top registers %d, %.3f to %.3f ns, spread %.3f ns, mean %.3f ns" $title $corner \
       [llength [dict get $times register]] $low $high [expr {$high - $low}] $mean]
     lassign [stats [dict get $times sram]] sram_low sram_high
-    puts [format "%s, %s: SRAM clock pins lead the top's mean register arrival by %.3f to %.3f ns" $title $corner \
+    puts [format "%s, %s: SRAM clock pins run ahead of the top's mean register arrival by %.3f to %.3f ns" $title $corner \
       [expr {$mean - $sram_high}] [expr {$mean - $sram_low}]]
     lassign [stats [concat {*}[dict values $times]]] all_low all_high
     puts [format "%s, %s: insertion delay %.3f ns, spread over every register and SRAM clock pin %.3f ns" \

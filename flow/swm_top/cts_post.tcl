@@ -30,8 +30,8 @@ foreach kind {register gate tree_gate sram tile} {
 # Branch pads
 # A tap is timed by the midpoint of its registers' arrivals at the slow
 # corner: for a gate tap the registers behind its gates, for an SRAM its pins
-# plus the lead they must have, for a tile its pin plus the tile's own
-# latency. From the hub down, each branch that leads its latest sibling gets
+# plus the advance they must have, for a tile its pin plus the tile's own
+# latency. From the hub down, each branch that runs ahead of its latest sibling gets
 # pads ahead of it, which serve the whole branch.
 proc balance {name} {
   set node $::clock_nodes($name)

@@ -56,7 +56,7 @@ proc net_pins {pin kind} {
 }
 
 # Registers (by their data input D) and output ports reached from driver
-# or load pins through logic. Scan, reset and clock inputs lead nowhere here.
+# or load pins through logic. Scan, reset and clock inputs reach no link here.
 proc reached_after {pins} {
   set ends {}
   set seen {}

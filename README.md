@@ -92,9 +92,9 @@ row R9) is added above by hand.
 - Compute-clock skew is 0.917 ns at the slow corner on the routed top. The
   placed clock structure balanced its taps on placement estimates, whose
   clock wire resistance is above the routed one, so on the routed tree the
-  SRAM clock pins lead the mean register arrival by 0.51 to 0.76 ns instead
+  SRAM clock pins run ahead of the mean register arrival by 0.51 to 0.76 ns instead
   of 0.4 ns. The top's own registers spread 0.543 ns and each tile 0.252 ns.
-  With the SRAMs at their planned lead the spread would be about 0.56 ns. The
+  With the SRAMs at their planned advance the spread would be about 0.56 ns. The
   fix is to balance the SRAM taps on extracted wires in the ECO stage.
 - Clock slew at the typical corner: 210 register clock pins over 150 ps.
   The worst, `u_config.u_regs.g_delay[1].value[0]`, is one of 8 registers
