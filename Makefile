@@ -57,6 +57,7 @@ pictures:
 # databases. GDS, netlists and SPEF are never committed. The tile's LEF and
 # Liberty are committed in views/swm_tile by make handoff-commit, and sign-off
 # holds them to the ones built here.
+# The same set for the metal-only ECO goes to handoff/eco (eco/eco.mk).
 HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = openroad -no_init -exit -threads $(HANDOFF_THREADS)
@@ -133,6 +134,7 @@ handoff: swm_tile-routed swm_tile-views swm_top-routed
 	@$(MAKE) --no-print-directory $(HANDOFF_FILES_swm_tile) $(HANDOFF_TILE_VIEWS) $(HANDOFF_FILES_swm_top) \
 	  $(HANDOFF)/swm_top/swm_top.lef
 	@ls -l $(HANDOFF)/swm_tile $(HANDOFF)/swm_top | grep -v '\.inputs$$'
+	@$(MAKE) --no-print-directory eco-handoff
 
 # Committed tile views, after a new routed tile
 handoff-commit: handoff
