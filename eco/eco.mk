@@ -241,3 +241,9 @@ ECO_TILE_SPEF_DIR = $(ECO_DIR)/signoff/swm_tile-eco/parasitics
 eco-model-timing: eco-handoff
 	$(MAKE) model-timing HANDOFF_DIR=$(ECO_HANDOFF) TILE_NETLIST=$(ECO_TILE)/eco_saturation.v \
 	  TILE_SPEF_DIR=$(ECO_TILE_SPEF_DIR)
+
+# Picture in runs/img: the ECO'd tile, its used spares and their nets
+.PHONY: eco-picture
+eco-picture:
+	env QT_QPA_PLATFORM=offscreen DB=$(ECO_TILE)/final.odb REPORT=$(ECO_TILE)/reports/eco_saturation.rpt \
+	  WIDTH=700 OUT=runs/img/tile_eco.png openroad -no_init -exit -gui flow/scripts/eco_image.tcl

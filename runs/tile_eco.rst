@@ -45,6 +45,13 @@ that each Metal3 piece stays joined to its driver.
     antenna violations: 0 (4 nets over the rule after pass 1, routed again without Metal4)
     fill cells in place: 28556 of 28556
 
+``img/tile_eco.png`` (``make eco-picture``, on the database of eco-tile-1)
+shows the ECO'd tile with the 112 spares and the 248 signal nets on their
+pins highlighted. All of them lie in the east half of the tile, over the
+gain stage and its output registers.
+
+.. image:: img/tile_eco.png
+
 The spares sit up to 420 um from the register that they feed, while the
 spare rule keeps a cluster within 100 um of every register. The gain
 stage's own clusters could not carry all 112 gates once the blocked outputs
@@ -115,7 +122,34 @@ database and the ECO sign-off's parasitics, stayed within 0.1 ns of flat
 timing at every tile boundary in both modes at both corners
 (eco-model-timing-1, now part of ``make eco-checks``).
 
-Not run: ``make signoff`` in a fresh clone with the ECO steps that it now
-runs. ``make handoff`` does not yet write the ECO's views beside the
-release's; ``make eco-top`` and ``make eco-model-timing`` write them under
-``build/eco``.
+Hand-off
+--------
+
+``make handoff`` now writes the ECO's set beside the release's, in
+``build/handoff/eco`` (eco-handoff-1, 1 min 46 s on the built ECO). The
+ECO'd tile's GDS, netlists, parasitics at three corners, SDC by mode,
+abstract, Liberty views and timing models are made by the same scripts as
+the release's. The top's set is the released one with the GDS streamed
+again. The tile's hand-off parasitics equal the ECO sign-off's except for
+the date line, and model timing now reads these models. It passed again
+in both modes at both corners (eco-model-timing-2)::
+
+    PASS model_timing.shift.fast: the top with the tiles' models is within 0.100 ns of flat timing at every tile boundary
+
+Mutants of the patched copy
+---------------------------
+
+The ECO sign-off drew its mutants on the patched RTL (eco-tile-so-2). One
+of them falls in the changed comparison, ``rounded < -127`` stuck at 0
+(mutant 1), and one in the positive saturation beside it, a stuck bit of
+the ``0x7f`` value (mutant 12). The bench caught both. The two survivors are
+outside the change. They are the configuration read data without reset
+(mutant 5) and the first reset synchronizer stage stuck at 1 (mutant 100),
+the same changes as the release's tile survivors 4 and 100
+(``bench_resets.rst``), drawn under other numbers because the patched RTL
+differs::
+
+    PASS  coverage     3 of 3 items passed, 594 s
+    PASS  mutants      2 of 2 items passed, 703 s
+    all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
+    control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)

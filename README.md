@@ -190,14 +190,14 @@ front end, Verilator, Icarus Verilog, KLayout, the IHP SG13G2 kit in
 | `make swm_tile-routed` | the tile from RTL to GDS (`build/swm_tile/final.gds`) |
 | `make swm_top-placed` | the top through detailed placement (needs the routed tile) |
 | `make swm_top-routed` | the top through routing to `build/swm_top/final.gds`, with the markers its route leaves |
-| `make handoff` | from the final databases: each level's GDS, netlists, SPEF at the slow, typical and fast corners and a stand-alone SDC for each mode, the tile's LEF, its Liberty views by corner and its timing models by mode and corner, and the top's LEF, in `build/handoff/swm_tile` and `build/handoff/swm_top`; `make handoff-commit` copies the tile's LEF and Liberty into `views/swm_tile` |
+| `make handoff` | from the final databases: each level's GDS, netlists, SPEF at the slow, typical and fast corners and a stand-alone SDC for each mode, the tile's LEF, its Liberty views by corner and its timing models by mode and corner, and the top's LEF, in `build/handoff/swm_tile` and `build/handoff/swm_top`, and the same set for the ECO in `build/handoff/eco` (the ECO'd tile's files, and the released top's with its GDS streamed again); `make handoff-commit` copies the tile's LEF and Liberty into `views/swm_tile` |
 | `make model-timing` | the top timed from the hand-off views with the tile's timing model of each mode, against flat timing |
 | `make link-doc`, `make integration-doc` | the tables of `doc/link_report.rst` and `doc/integration.rst`, from the final layout and the last sign-off runs |
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks; takes hours |
 | `signoff run signoff/swm_tile.toml`, `signoff run signoff/swm_top.toml` | each level's whole sign-off (the top's takes about 25 minutes) |
 | `make check-floorplan`, `make check-floorplan-bad`, `make check-floorplan-bad-top` | the floorplan and scan targets of both placed levels (utilization, keep-outs, pins, macros, spare cells, chains, routing layers); the same check on a damaged tile and on a top with a wider die, where it must fail |
 | `make eco-bench`, `make eco-function` | the bench of the ECO (`eco/`) on its patched copy and on the released RTL, where it must fail; coverage and mutants of the copy |
-| `make eco-tile`, `make eco-top`, `make eco-tile-signoff`, `make eco-top-signoff`, `make eco-checks` | the metal-only ECO on the released tile and the released top with it, the sign-off of each with its frozen table, and the own checks with the ECO'd tile |
+| `make eco-tile`, `make eco-top`, `make eco-tile-signoff`, `make eco-top-signoff`, `make eco-checks`, `make eco-picture` | the metal-only ECO on the released tile and the released top with it, the sign-off of each with its frozen table, the own checks with the ECO'd tile, and the picture `runs/img/tile_eco.png` of the spares that it uses |
 | `make scan-shift`, `make xprop` | scan shift through every chain of both levels, four-state reset simulation |
 | `make flat-timing clock-skew link-report` | flat timing, compute-clock skew and the link report over the top and its tiles, from the final netlists and sign-off's parasitics |
 | `make antenna-strict`, `make antenna-strict-bad`, `make antenna-strict-nets` | the kit's antenna deck, made stricter so that a diode counts only from the layer that joins it, on the top's GDS (about 13 minutes); the same check on one gate without a diode, where it must fail; the nets of its markers named from the top's database |
