@@ -1,22 +1,62 @@
 Releases
 ========
 
-ECO towards release 1.3 (not released)
---------------------------------------
+Release 1.3
+-----------
 
-The symmetric saturation of the gain stage (-127 to +127) is built as a
-metal-only ECO on release 1.2's layouts, from the tiles' spare cells
-(``runs/tile_eco.rst``). Both ECO configurations give SIGNOFF PASS on the
-build of the main tree: ``swm_tile-eco`` with 28 checks (eco-tile-so-2,
-commit 6599052), with the base layers, pins, pin order and outline of the
-released tile frozen, and ``swm_top-eco`` with 30 checks (eco-top-so-3),
-with the top's netlist, placement and base layers frozen. Scan shift through
-the ECO'd tile and through the top with it, flat timing, compute-clock skew
-(0.577 ns), the link report and model timing pass with it. Everything else stays as released: the RTL in
-``rtl/``, the bench, model, constraints and flow, and the top's layout.
+Release 1.3 is commit RELEASE. It is release 1.2 with the symmetric
+saturation of the gain stage (-127 to +127), made as a metal-only ECO on
+release 1.2's layouts from the tiles' spare cells (specification,
+Symmetric saturation; ``runs/tile_eco.rst``). Its scripts are those of
+commit 85c78a0, and the commits after it change documents and records and
+add the script of the ECO's picture only.
 
-It is not a release yet. ``make handoff`` does not build its views beside the
-release's, and no fresh clone has run ``make signoff`` with the ECO steps.
+The ECO connects 112 spare gates in each tile and routes their 299 nets
+with every other wire held. No cell is added, moved or removed, the base
+layers, pins and outline of the tile stay as released, and the tile's
+abstract is unchanged. The top's own layout is the released one, and its
+GDS is streamed again with the ECO'd tile inside. Everything else stays as
+released: the RTL in ``rtl/`` (the lock holds it to 08d1bf0), the bench,
+model, cases, constraints and flow, and the layouts that ``make`` builds,
+which are release 1.2's byte for byte. The RTL, model, case and bench
+changes are the patches in ``eco/``, which make applies to a copy under
+``build/eco/src``.
+
+=============  ================================  ======================  ========================
+level          layout                            sign-off run            verdict
+=============  ================================  ======================  ========================
+swm_tile-eco   eco-tile-1 on tile-sp-6           eco-tile-so-2           SIGNOFF PASS, 28 checks
+swm_top-eco    top-eco-18 with the ECO'd tiles   eco-top-so-3            SIGNOFF PASS, 30 checks
+=============  ================================  ======================  ========================
+
+The ECO'd tile keeps the released tile's slack (setup +0.361 ns, hold
++0.078 ns), and the top with it keeps the top's (setup +0.265 ns, hold
++0.005 ns). The own checks pass with the ECO'd tile: scan shift through the
+tile and through the top, flat timing, compute-clock skew (0.577 ns), the
+link report and model timing (eco-checks-1, eco-scan-top-1,
+eco-model-timing-2). ``make handoff`` writes the ECO's views in
+``build/handoff/eco`` beside the release's.
+
+``make signoff`` in a fresh clone of commit 85c78a0 with an empty build
+tree (run clean-5, 3 h 27 min on eight cores of a shared machine) passed
+all 27 of its steps. It rebuilt both levels and the ECO'd tile to the
+same databases, DEF, netlists and GDS byte for byte as the layouts above
+(the ECO's
+synthesized netlist differs only in the source paths that Yosys writes
+into it), and gave SIGNOFF PASS at both levels of the release (30 and 31
+checks) and for both ECO configurations (29 and 31 checks, each with its
+record check). The ECO's hand-off set came out byte for byte as the main
+tree's too. ``signoff run --release`` passes on all four
+configurations on the build of the main tree at commit 5860951 (runs
+tile-rel-3, top-rel-3, eco-tile-rel-1 and eco-top-rel-1). ``make ci`` in a
+fresh clone of 85c78a0 passed, 9 passed and 0 failed.
+
+Open at this release: the ECO's spares sit up to 420 um from the registers
+that they feed (mean 235 um), against the 100 um that the spare rule keeps
+for a cluster. 84 spares have outputs that cannot be reached without
+moving other wires, and the gain stage's own clusters could not carry all
+112 gates without them. The README lists the other weaknesses, which
+are release 1.2's.
 
 Release 1.2
 -----------
@@ -65,8 +105,8 @@ with 31 checks (run clean-4-top-so), setup +0.265 ns and hold +0.005 ns.
 ``make ci`` in a fresh clone of commit 47400e5 (empty HOME) passed, 9
 passed and 0 failed.
 
-The ECO of the next section is built on these layouts; ``make signoff`` now
-runs it after the release's steps.
+Release 1.3's ECO is built on these layouts, and ``make signoff`` runs it
+after the release's steps.
 
 Release 1.1
 -----------

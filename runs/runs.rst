@@ -7,145 +7,150 @@ corner for hold, with 5% OCV and 0.22 ns setup uncertainty. Placement and
 clock-tree figures use the flow's own parasitic estimate; sign-off figures
 use extracted parasitics. Area is the standard-cell area in um2.
 
-=============  ========  ===============  =========  =======  ======  ========  ===  =======  =======
-run            level     stage reached    setup WNS  TNS      hold    overflow  DRC  area     commit
-=============  ========  ===============  =========  =======  ======  ========  ===  =======  =======
-synth-1        tile      synthesis        n/a        n/a      n/a     n/a       n/a  295,827  0948572
-synth-1        top       synthesis        n/a        n/a      n/a     n/a       n/a  477,394  0948572
-tile-place-1   tile      placement        +1.005     0        +0.087  n/a       n/a  352,213  0948572
-tile-place-2   tile      placement        +0.692     0        +0.086  n/a       n/a  358,190  f616700
-tile-cts-1     tile      clock tree       +0.322     0        +0.099  n/a       n/a  407,864  f616700
-tile-cts-2     tile      clock tree       +0.274     0        +0.100  n/a       n/a  388,400  f616700
-tile-grt-1     tile      global route     +0.236     0        +0.064  0         n/a  388,541  f616700
-tile-route-1   tile      GDS              n/a        n/a      n/a     0         0    388,547  f616700
-tile-so-1      tile      sign-off         +0.271     0        +0.065  0         0    388,547  f616700
-bench-1        top       bench            n/a        n/a      n/a     n/a       n/a  n/a      a9662b2
-tile-so-2      tile      sign-off, PASS   +0.271     0        +0.065  0         0    388,547  96e2579
-bench-2        top       bench            n/a        n/a      n/a     n/a       n/a  n/a      08d1bf0
-tile-so-3      tile      sign-off, PASS   +0.271     0        +0.065  0         0    388,547  08d1bf0
-top-place-1    top       placement        -7.39      -2,275   -0.155  51,711    n/a  656,054  n/a
-top-place-2    top       placement        -9.60      -18,910  -0.306  73,020    n/a  662,544  n/a
-top-place-3    top       placement        -1.057     -4.38    -0.306  78,814    n/a  671,751  n/a
-top-place-4    top       placement        -1.024     -11.16   -0.307  79,237    n/a  671,780  bf69f54
-top-place-5    top       placement        -1.024     -11.16   -0.307  n/a       n/a  671,780  a58c22f
-top-so-1       top       sign-off, FAIL   n/a        n/a      n/a     n/a       n/a  n/a      e58ee76
-top-place-6    top       placement        -0.936     -34.92   -0.305  67,249    n/a  671,998  4d2b06a
-tile-so-4      tile      sign-off, PASS   +0.271     0        +0.065  0         0    388,547  d9500ca
-top-grt-2      top       global route     n/a        n/a      n/a     661       n/a  671,998  d9500ca
-top-cts-1      top       clock tree       -2.030     -167.2   +0.093  n/a       n/a  843,222  n/a
-top-cts-2      top       clock tree       -1.781     -166.1   +0.100  n/a       n/a  829,137  d9500ca
-top-grt-3      top       global route     -2.004     -110.7   -0.235  544       n/a  829,137  4682fff
-top-route-1    top       detailed route   n/a        n/a      n/a     3,261     n/a  829,137  4682fff
-top-cts-3      top       clock tree       -1.627     -106.6   +0.077  n/a       n/a  827,040  e80197e
-top-grt-4      top       global route     -1.551     -79.94   +0.061  806       n/a  831,213  e80197e
-top-route-2    top       detailed route   n/a        n/a      n/a     2,362     n/a  831,213  e80197e
-top-route-3    top       detailed route   n/a        n/a      n/a     1,604     n/a  831,213  1e1bab9
-top-cts-4      top       clock tree       -1.880     -149.8   +0.098  n/a       n/a  810,971  bf8914d
-top-grt-5      top       global route     -2.019     -163.1   +0.017  90        n/a  815,996  bf8914d
-top-route-4    top       detailed route   n/a        n/a      n/a     319       n/a  815,996  bf8914d
-top-route-5    top       detailed route   n/a        n/a      n/a     889       n/a  n/a      d2ed9eb
-top-so-2       top       sign-off, FAIL   -1.810     -23.23   -0.080  520       59   823,774  99ea6d5
-top-so-3       top       sign-off, FAIL   -1.810     -23.23   -0.080  520       59   823,774  3d3750d
-top-place-7    top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  ecb1b24
-top-cts-5      top       clock tree       -1.662     -108.1   +0.100  n/a       n/a  796,839  ecb1b24
-top-grt-6      top       global route     -1.986     -128.1   +0.093  8         n/a  802,654  ecb1b24
-top-place-8    top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  2c98b7f
-top-cts-6      top       clock tree       -1.663     -145.7   +0.100  n/a       n/a  793,673  2c98b7f
-top-grt-7      top       global route     -1.625     -128.5   +0.024  34        n/a  796,845  2c98b7f
-top-route-6    top       stopped          n/a        n/a      n/a     n/a       n/a  796,845  2c98b7f
-top-place-9    top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  594a60e
-top-cts-7      top       clock tree       -1.789     -150.5   +0.099  n/a       n/a  800,646  594a60e
-top-grt-8      top       global route     -1.729     -146.0   +0.076  2         n/a  805,245  594a60e
-top-route-7    top       detailed route   +0.090     0        -0.027  0         n/a  808,533  594a60e
-top-eco-5      top       ECO              +0.098     0        -0.043  0         n/a  n/a      e396319
-top-so-4       top       sign-off, FAIL   +0.098     0        -0.029  0         0    811,300  e396319
-top-eco-6      top       ECO, 3 rounds    +0.098     0        -0.043  0         n/a  n/a      07c19d4
-top-place-10   top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  3095784
-top-cts-8      top       clock tree       -0.451     -33.05   +0.100  n/a       n/a  715,948  3095784
-top-grt-9      top       global route     -0.373     -28.26   +0.061  2         n/a  719,210  3095784
-top-route-8    top       detailed route   +0.124     0        +0.028  8         n/a  722,024  3095784
-top-place-11   top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  3095784
-top-cts-9      top       clock tree       -0.531     -17.95   +0.100  n/a       n/a  717,383  3095784
-top-grt-10     top       global route     -0.245     -2.53    +0.100  0         n/a  720,057  3095784
-top-route-9    top       detailed route   +0.111     0        +0.028  0         n/a  722,980  3095784
-top-eco-7      top       ECO, 3 rounds    +0.109     0        +0.050  0         n/a  724,971  3095784
-top-so-5       top       sign-off, FAIL   +0.109     0        +0.049  0         0    724,971  3095784
-tile-so-6      tile      sign-off, PASS   +0.229     0        +0.089  0         0    389,842  9f7786f
-tile-place-3   tile      placement        +0.495     0        +0.086  n/a       n/a  358,202  f19d325
-tile-cts-3     tile      clock tree       +0.245     0        +0.100  n/a       n/a  387,676  f19d325
-tile-grt-2     tile      global route     +0.078     0        +0.097  0         n/a  389,815  f19d325
-tile-route-2   tile      GDS              n/a        n/a      n/a     0         0    389,842  f19d325
-tile-so-5      tile      sign-off, PASS   +0.229     0        +0.089  0         0    389,842  fd4d346
-handoff-1      both      hand-off views   -1.813     n/a      -0.080  n/a       n/a  n/a      7751665
-top-eco-1      top       ECO, failed      -1.796     -22.55   -0.103  n/a       n/a  823,774  n/a
-top-eco-2      top       ECO, failed      -1.796     -22.55   -0.103  n/a       n/a  823,774  3ff5881
-top-eco-3      top       ECO, failed      -1.796     -22.55   -0.103  n/a       n/a  823,774  n/a
-top-eco-4      top       ECO, stopped     -1.796     -22.55   -0.103  501       n/a  823,774  c23a1e9
-bench-3        top       bench, mutants   n/a        n/a      n/a     n/a       n/a  n/a      4c226d5
-bench-3        tile      bench, mutants   n/a        n/a      n/a     n/a       n/a  n/a      4c226d5
-tile-so-7      tile      sign-off, PASS   +0.229     0        +0.089  0         0    389,842  96adca8
-top-cts-10     top       clock tree       -0.529     -17.76   +0.099  n/a       n/a  717,766  93c4eae
-top-grt-11     top       global route     -0.196     -0.555   +0.100  2         n/a  720,916  93c4eae
-top-route-10   top       detailed route   +0.260     0        +0.043  0         n/a  723,947  93c4eae
-top-eco-8      top       ECO, 3 rounds    +0.222     0        -0.021  0         n/a  729,608  93c4eae
-top-so-6       top       sign-off, part   +0.222     0        +0.001  0         n/a  n/a      93c4eae
-top-eco-9      top       ECO, stopped     +0.217     0        -0.028  n/a       n/a  n/a      f72ac10
-top-eco-10     top       ECO, 2 rounds    +0.217     0        +0.010  0         n/a  730,209  b63d4fd
-top-so-7       top       sign-off, part   +0.217     0        +0.028  0         n/a  n/a      b63d4fd
-top-eco-11     top       ECO, 2 rounds    +0.217     0        +0.010  0         n/a  730,140  5dc93e0
-top-so-8       top       sign-off, PASS   +0.217     0        +0.028  0         0    730,140  5dc93e0
-tile-rel-1     tile      release, PASS    +0.229     0        +0.089  0         0    389,842  54c5e42
-top-rel-1      top       release, PASS    +0.217     0        +0.028  0         0    730,140  54c5e42
-repro-1        both      GDS, same bytes  n/a        n/a      n/a     n/a       n/a  n/a      c1b6153
-clean-1        both      make signoff     +0.217     0        +0.028  0         0    730,140  0022ec0
-top-eco-12     top       ECO, 2 rounds    +0.233     0        +0.006  0         n/a  739,005  n/a
-top-so-9       top       sign-off, FAIL   +0.233     0        +0.024  0         0    739,005  n/a
-top-eco-13     top       ECO, 3 rounds    +0.187     0        -0.003  0         n/a  742,349  e4a0846
-top-so-10      top       sign-off, PASS   +0.187     0        +0.014  0         0    742,349  e4a0846
-tile-rel-2     tile      release, PASS    +0.229     0        +0.089  0         0    389,842  445d9aa
-top-rel-2      top       release, PASS    +0.187     0        +0.014  0         0    742,349  445d9aa
-top-eco-14     top       ECO, same bytes  +0.187     0        -0.003  0         n/a  742,349  2eafe37
-clean-2        both      make signoff     +0.187     0        +0.014  0         0    742,349  e4a0846
-tile-sp-1      tile      GDS              +0.085     0        +0.084  0         0    393,034  7ad5084
-views-old      top       timing only      +0.187     0        +0.014  n/a       n/a  742,349  39aa24c
-views-new-1    top       timing, FAIL     -0.039     -0.075   +0.014  n/a       n/a  742,349  39aa24c
-views-new-2    top       timing only      +0.187     0        +0.014  n/a       n/a  742,349  c6ed5c5
-top-grt-12     top       global route     +0.197     0        +0.011  3         n/a  722,641  15f336b
-top-grt-13a    top       global route     +0.199     0        +0.008  0         n/a  722,641  15f336b
-top-grt-13b    top       global route     +0.199     0        +0.013  0         n/a  722,641  15f336b
-top-grt-13c    top       global route     +0.197     0        +0.012  1         n/a  722,641  15f336b
-top-grt-13     top       global route     +0.199     0        +0.008  0         n/a  722,641  6890abb
-tile-so-8      tile      sign-off, FAIL   n/a        n/a      n/a     0         0    n/a      ffc6c6d
-tile-sp-2      tile      placement        n/a        n/a      n/a     n/a       n/a  n/a      180e8fd
-tile-sp-3      tile      GDS              +0.004     0        +0.083  0         0    393,487  febe79c
-tile-so-9      tile      sign-off, FAIL   +0.361     0        +0.079  0         0    393,510  e3461c8
-tile-sp-4      tile      GDS              n/a        n/a      n/a     0         0    n/a      9b3952c
-top-sp-3       top       stopped          +0.185     0        +0.075  0         n/a  n/a      fcc1f43
-clean-3        both      stopped          n/a        n/a      n/a     n/a       n/a  n/a      fcc1f43
-tile-so-10     tile      sign-off, FAIL   n/a        n/a      n/a     0         0    n/a      fcc1f43
-tile-sp-5      tile      GDS, FAIL        n/a        n/a      n/a     0         1    n/a      e868fcd
-tile-sp-6      tile      GDS              +0.004     0        +0.083  0         0    393,514  ef0ce85
-tile-so-11     tile      sign-off, PASS   +0.361     0        +0.078  0         0    393,514  388f20a
-eco-trial-1    tile      ECO trial        +0.652     0        +0.089  0         0    n/a      7ad5084
-top-grt-14     top       global route     -0.457     -37.48   +0.075  0         n/a  738,444  388f20a
-top-route-12   top       detailed route   n/a        n/a      n/a     0         n/a  738,444  388f20a
-top-eco-15     top       ECO, 3 rounds    +0.132     0        +0.008  0         n/a  761,943  388f20a
-top-so-11      top       sign-off, PASS   +0.132     0        +0.008  0         0    761,943  388f20a
-top-cts-11     top       clock tree       +0.194     0        +0.100  n/a       n/a  720,711  a77a86d
-top-grt-15     top       global route     -0.531     -42.08   +0.034  0         n/a  743,429  a77a86d
-top-route-13   top       detailed route   n/a        n/a      n/a     0         n/a  743,429  a77a86d
-top-eco-16     top       ECO, stopped     n/a        n/a      n/a     0         n/a  n/a      21ed270
-top-eco-17     top       ECO, 3 rounds    +0.250     0        +0.005  0         n/a  771,280  dd4143f
-top-so-12      top       sign-off, FAIL   +0.250     0        +0.005  0         0    771,280  dd4143f
-top-eco-18     top       ECO, 4 rounds    +0.265     0        +0.005  0         n/a  770,770  582cb1c
-top-so-13      top       sign-off, PASS   +0.265     0        +0.005  0         0    770,770  582cb1c
-clean-4        both      sign-off, 22/23  +0.265     0        +0.005  0         0    770,770  582cb1c
-clean-4-top    top       sign-off, PASS   +0.265     0        +0.005  0         0    770,770  3709d1b
-eco-tile-1     tile      ECO              +0.303     0        +0.078  n/a       0    n/a      6231ecb
-eco-tile-so-1  tile ECO  sign-off, FAIL   +0.361     0        +0.078  0         0    393,514  6231ecb
-eco-tile-so-2  tile ECO  sign-off, PASS   +0.361     0        +0.078  0         0    393,514  6599052
-eco-top-so-3   top ECO   sign-off, PASS   +0.265     0        +0.005  0         0    770,770  2e08ba8
-=============  ========  ===============  =========  =======  ======  ========  ===  =======  =======
+==============  ========  ===============  =========  =======  ======  ========  ===  =======  =======
+run             level     stage reached    setup WNS  TNS      hold    overflow  DRC  area     commit
+==============  ========  ===============  =========  =======  ======  ========  ===  =======  =======
+synth-1         tile      synthesis        n/a        n/a      n/a     n/a       n/a  295,827  0948572
+synth-1         top       synthesis        n/a        n/a      n/a     n/a       n/a  477,394  0948572
+tile-place-1    tile      placement        +1.005     0        +0.087  n/a       n/a  352,213  0948572
+tile-place-2    tile      placement        +0.692     0        +0.086  n/a       n/a  358,190  f616700
+tile-cts-1      tile      clock tree       +0.322     0        +0.099  n/a       n/a  407,864  f616700
+tile-cts-2      tile      clock tree       +0.274     0        +0.100  n/a       n/a  388,400  f616700
+tile-grt-1      tile      global route     +0.236     0        +0.064  0         n/a  388,541  f616700
+tile-route-1    tile      GDS              n/a        n/a      n/a     0         0    388,547  f616700
+tile-so-1       tile      sign-off         +0.271     0        +0.065  0         0    388,547  f616700
+bench-1         top       bench            n/a        n/a      n/a     n/a       n/a  n/a      a9662b2
+tile-so-2       tile      sign-off, PASS   +0.271     0        +0.065  0         0    388,547  96e2579
+bench-2         top       bench            n/a        n/a      n/a     n/a       n/a  n/a      08d1bf0
+tile-so-3       tile      sign-off, PASS   +0.271     0        +0.065  0         0    388,547  08d1bf0
+top-place-1     top       placement        -7.39      -2,275   -0.155  51,711    n/a  656,054  n/a
+top-place-2     top       placement        -9.60      -18,910  -0.306  73,020    n/a  662,544  n/a
+top-place-3     top       placement        -1.057     -4.38    -0.306  78,814    n/a  671,751  n/a
+top-place-4     top       placement        -1.024     -11.16   -0.307  79,237    n/a  671,780  bf69f54
+top-place-5     top       placement        -1.024     -11.16   -0.307  n/a       n/a  671,780  a58c22f
+top-so-1        top       sign-off, FAIL   n/a        n/a      n/a     n/a       n/a  n/a      e58ee76
+top-place-6     top       placement        -0.936     -34.92   -0.305  67,249    n/a  671,998  4d2b06a
+tile-so-4       tile      sign-off, PASS   +0.271     0        +0.065  0         0    388,547  d9500ca
+top-grt-2       top       global route     n/a        n/a      n/a     661       n/a  671,998  d9500ca
+top-cts-1       top       clock tree       -2.030     -167.2   +0.093  n/a       n/a  843,222  n/a
+top-cts-2       top       clock tree       -1.781     -166.1   +0.100  n/a       n/a  829,137  d9500ca
+top-grt-3       top       global route     -2.004     -110.7   -0.235  544       n/a  829,137  4682fff
+top-route-1     top       detailed route   n/a        n/a      n/a     3,261     n/a  829,137  4682fff
+top-cts-3       top       clock tree       -1.627     -106.6   +0.077  n/a       n/a  827,040  e80197e
+top-grt-4       top       global route     -1.551     -79.94   +0.061  806       n/a  831,213  e80197e
+top-route-2     top       detailed route   n/a        n/a      n/a     2,362     n/a  831,213  e80197e
+top-route-3     top       detailed route   n/a        n/a      n/a     1,604     n/a  831,213  1e1bab9
+top-cts-4       top       clock tree       -1.880     -149.8   +0.098  n/a       n/a  810,971  bf8914d
+top-grt-5       top       global route     -2.019     -163.1   +0.017  90        n/a  815,996  bf8914d
+top-route-4     top       detailed route   n/a        n/a      n/a     319       n/a  815,996  bf8914d
+top-route-5     top       detailed route   n/a        n/a      n/a     889       n/a  n/a      d2ed9eb
+top-so-2        top       sign-off, FAIL   -1.810     -23.23   -0.080  520       59   823,774  99ea6d5
+top-so-3        top       sign-off, FAIL   -1.810     -23.23   -0.080  520       59   823,774  3d3750d
+top-place-7     top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  ecb1b24
+top-cts-5       top       clock tree       -1.662     -108.1   +0.100  n/a       n/a  796,839  ecb1b24
+top-grt-6       top       global route     -1.986     -128.1   +0.093  8         n/a  802,654  ecb1b24
+top-place-8     top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  2c98b7f
+top-cts-6       top       clock tree       -1.663     -145.7   +0.100  n/a       n/a  793,673  2c98b7f
+top-grt-7       top       global route     -1.625     -128.5   +0.024  34        n/a  796,845  2c98b7f
+top-route-6     top       stopped          n/a        n/a      n/a     n/a       n/a  796,845  2c98b7f
+top-place-9     top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  594a60e
+top-cts-7       top       clock tree       -1.789     -150.5   +0.099  n/a       n/a  800,646  594a60e
+top-grt-8       top       global route     -1.729     -146.0   +0.076  2         n/a  805,245  594a60e
+top-route-7     top       detailed route   +0.090     0        -0.027  0         n/a  808,533  594a60e
+top-eco-5       top       ECO              +0.098     0        -0.043  0         n/a  n/a      e396319
+top-so-4        top       sign-off, FAIL   +0.098     0        -0.029  0         0    811,300  e396319
+top-eco-6       top       ECO, 3 rounds    +0.098     0        -0.043  0         n/a  n/a      07c19d4
+top-place-10    top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  3095784
+top-cts-8       top       clock tree       -0.451     -33.05   +0.100  n/a       n/a  715,948  3095784
+top-grt-9       top       global route     -0.373     -28.26   +0.061  2         n/a  719,210  3095784
+top-route-8     top       detailed route   +0.124     0        +0.028  8         n/a  722,024  3095784
+top-place-11    top       placement        -0.994     -3.84    -0.307  n/a       n/a  641,617  3095784
+top-cts-9       top       clock tree       -0.531     -17.95   +0.100  n/a       n/a  717,383  3095784
+top-grt-10      top       global route     -0.245     -2.53    +0.100  0         n/a  720,057  3095784
+top-route-9     top       detailed route   +0.111     0        +0.028  0         n/a  722,980  3095784
+top-eco-7       top       ECO, 3 rounds    +0.109     0        +0.050  0         n/a  724,971  3095784
+top-so-5        top       sign-off, FAIL   +0.109     0        +0.049  0         0    724,971  3095784
+tile-so-6       tile      sign-off, PASS   +0.229     0        +0.089  0         0    389,842  9f7786f
+tile-place-3    tile      placement        +0.495     0        +0.086  n/a       n/a  358,202  f19d325
+tile-cts-3      tile      clock tree       +0.245     0        +0.100  n/a       n/a  387,676  f19d325
+tile-grt-2      tile      global route     +0.078     0        +0.097  0         n/a  389,815  f19d325
+tile-route-2    tile      GDS              n/a        n/a      n/a     0         0    389,842  f19d325
+tile-so-5       tile      sign-off, PASS   +0.229     0        +0.089  0         0    389,842  fd4d346
+handoff-1       both      hand-off views   -1.813     n/a      -0.080  n/a       n/a  n/a      7751665
+top-eco-1       top       ECO, failed      -1.796     -22.55   -0.103  n/a       n/a  823,774  n/a
+top-eco-2       top       ECO, failed      -1.796     -22.55   -0.103  n/a       n/a  823,774  3ff5881
+top-eco-3       top       ECO, failed      -1.796     -22.55   -0.103  n/a       n/a  823,774  n/a
+top-eco-4       top       ECO, stopped     -1.796     -22.55   -0.103  501       n/a  823,774  c23a1e9
+bench-3         top       bench, mutants   n/a        n/a      n/a     n/a       n/a  n/a      4c226d5
+bench-3         tile      bench, mutants   n/a        n/a      n/a     n/a       n/a  n/a      4c226d5
+tile-so-7       tile      sign-off, PASS   +0.229     0        +0.089  0         0    389,842  96adca8
+top-cts-10      top       clock tree       -0.529     -17.76   +0.099  n/a       n/a  717,766  93c4eae
+top-grt-11      top       global route     -0.196     -0.555   +0.100  2         n/a  720,916  93c4eae
+top-route-10    top       detailed route   +0.260     0        +0.043  0         n/a  723,947  93c4eae
+top-eco-8       top       ECO, 3 rounds    +0.222     0        -0.021  0         n/a  729,608  93c4eae
+top-so-6        top       sign-off, part   +0.222     0        +0.001  0         n/a  n/a      93c4eae
+top-eco-9       top       ECO, stopped     +0.217     0        -0.028  n/a       n/a  n/a      f72ac10
+top-eco-10      top       ECO, 2 rounds    +0.217     0        +0.010  0         n/a  730,209  b63d4fd
+top-so-7        top       sign-off, part   +0.217     0        +0.028  0         n/a  n/a      b63d4fd
+top-eco-11      top       ECO, 2 rounds    +0.217     0        +0.010  0         n/a  730,140  5dc93e0
+top-so-8        top       sign-off, PASS   +0.217     0        +0.028  0         0    730,140  5dc93e0
+tile-rel-1      tile      release, PASS    +0.229     0        +0.089  0         0    389,842  54c5e42
+top-rel-1       top       release, PASS    +0.217     0        +0.028  0         0    730,140  54c5e42
+repro-1         both      GDS, same bytes  n/a        n/a      n/a     n/a       n/a  n/a      c1b6153
+clean-1         both      make signoff     +0.217     0        +0.028  0         0    730,140  0022ec0
+top-eco-12      top       ECO, 2 rounds    +0.233     0        +0.006  0         n/a  739,005  n/a
+top-so-9        top       sign-off, FAIL   +0.233     0        +0.024  0         0    739,005  n/a
+top-eco-13      top       ECO, 3 rounds    +0.187     0        -0.003  0         n/a  742,349  e4a0846
+top-so-10       top       sign-off, PASS   +0.187     0        +0.014  0         0    742,349  e4a0846
+tile-rel-2      tile      release, PASS    +0.229     0        +0.089  0         0    389,842  445d9aa
+top-rel-2       top       release, PASS    +0.187     0        +0.014  0         0    742,349  445d9aa
+top-eco-14      top       ECO, same bytes  +0.187     0        -0.003  0         n/a  742,349  2eafe37
+clean-2         both      make signoff     +0.187     0        +0.014  0         0    742,349  e4a0846
+tile-sp-1       tile      GDS              +0.085     0        +0.084  0         0    393,034  7ad5084
+views-old       top       timing only      +0.187     0        +0.014  n/a       n/a  742,349  39aa24c
+views-new-1     top       timing, FAIL     -0.039     -0.075   +0.014  n/a       n/a  742,349  39aa24c
+views-new-2     top       timing only      +0.187     0        +0.014  n/a       n/a  742,349  c6ed5c5
+top-grt-12      top       global route     +0.197     0        +0.011  3         n/a  722,641  15f336b
+top-grt-13a     top       global route     +0.199     0        +0.008  0         n/a  722,641  15f336b
+top-grt-13b     top       global route     +0.199     0        +0.013  0         n/a  722,641  15f336b
+top-grt-13c     top       global route     +0.197     0        +0.012  1         n/a  722,641  15f336b
+top-grt-13      top       global route     +0.199     0        +0.008  0         n/a  722,641  6890abb
+tile-so-8       tile      sign-off, FAIL   n/a        n/a      n/a     0         0    n/a      ffc6c6d
+tile-sp-2       tile      placement        n/a        n/a      n/a     n/a       n/a  n/a      180e8fd
+tile-sp-3       tile      GDS              +0.004     0        +0.083  0         0    393,487  febe79c
+tile-so-9       tile      sign-off, FAIL   +0.361     0        +0.079  0         0    393,510  e3461c8
+tile-sp-4       tile      GDS              n/a        n/a      n/a     0         0    n/a      9b3952c
+top-sp-3        top       stopped          +0.185     0        +0.075  0         n/a  n/a      fcc1f43
+clean-3         both      stopped          n/a        n/a      n/a     n/a       n/a  n/a      fcc1f43
+tile-so-10      tile      sign-off, FAIL   n/a        n/a      n/a     0         0    n/a      fcc1f43
+tile-sp-5       tile      GDS, FAIL        n/a        n/a      n/a     0         1    n/a      e868fcd
+tile-sp-6       tile      GDS              +0.004     0        +0.083  0         0    393,514  ef0ce85
+tile-so-11      tile      sign-off, PASS   +0.361     0        +0.078  0         0    393,514  388f20a
+eco-trial-1     tile      ECO trial        +0.652     0        +0.089  0         0    n/a      7ad5084
+top-grt-14      top       global route     -0.457     -37.48   +0.075  0         n/a  738,444  388f20a
+top-route-12    top       detailed route   n/a        n/a      n/a     0         n/a  738,444  388f20a
+top-eco-15      top       ECO, 3 rounds    +0.132     0        +0.008  0         n/a  761,943  388f20a
+top-so-11       top       sign-off, PASS   +0.132     0        +0.008  0         0    761,943  388f20a
+top-cts-11      top       clock tree       +0.194     0        +0.100  n/a       n/a  720,711  a77a86d
+top-grt-15      top       global route     -0.531     -42.08   +0.034  0         n/a  743,429  a77a86d
+top-route-13    top       detailed route   n/a        n/a      n/a     0         n/a  743,429  a77a86d
+top-eco-16      top       ECO, stopped     n/a        n/a      n/a     0         n/a  n/a      21ed270
+top-eco-17      top       ECO, 3 rounds    +0.250     0        +0.005  0         n/a  771,280  dd4143f
+top-so-12       top       sign-off, FAIL   +0.250     0        +0.005  0         0    771,280  dd4143f
+top-eco-18      top       ECO, 4 rounds    +0.265     0        +0.005  0         n/a  770,770  582cb1c
+top-so-13       top       sign-off, PASS   +0.265     0        +0.005  0         0    770,770  582cb1c
+clean-4         both      sign-off, 22/23  +0.265     0        +0.005  0         0    770,770  582cb1c
+clean-4-top     top       sign-off, PASS   +0.265     0        +0.005  0         0    770,770  3709d1b
+eco-tile-1      tile      ECO              +0.303     0        +0.078  n/a       0    n/a      6231ecb
+eco-tile-so-1   tile ECO  sign-off, FAIL   +0.361     0        +0.078  0         0    393,514  6231ecb
+eco-tile-so-2   tile ECO  sign-off, PASS   +0.361     0        +0.078  0         0    393,514  6599052
+eco-top-so-3    top ECO   sign-off, PASS   +0.265     0        +0.005  0         0    770,770  2e08ba8
+clean-5         both      sign-off, 27/27  +0.265     0        +0.005  0         0    770,770  85c78a0
+tile-rel-3      tile      release, PASS    +0.361     0        +0.078  0         0    393,514  5860951
+top-rel-3       top       release, PASS    +0.265     0        +0.005  0         0    770,770  5860951
+eco-tile-rel-1  tile ECO  release, PASS    +0.361     0        +0.078  0         0    393,514  5860951
+eco-top-rel-1   top ECO   release, PASS    +0.265     0        +0.005  0         0    770,770  5860951
+==============  ========  ===============  =========  =======  ======  ========  ===  =======  =======
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
 clocks, and so are the top's placements; their setup column has the scan
@@ -385,6 +390,16 @@ check on an ``except`` entry that matched no change. eco-top-so-1 and
 eco-top-so-2 were stopped: the tool refuses a frozen start that is the final
 database itself, so the top's start is now the released DEF. The ECO
 sign-off runs were made with ``--record`` (``tile_eco.rst``).
+
+clean-5 is ``make signoff`` in a fresh clone of 85c78a0 with an empty build
+tree, 3 h 27 min on eight cores. All 27 steps passed, the ECO's included,
+and the databases, DEF, netlists and GDS of both levels and of the ECO'd
+tile came out byte for byte as the main tree's. Its four sign-off runs gave
+SIGNOFF PASS with the record check (tile 30 checks, top 31, tile ECO 29,
+top ECO 31). eco-handoff-1 is the first ``make handoff`` that wrote the
+ECO's set, and eco-model-timing-2 is model timing on it. tile-rel-3,
+top-rel-3, eco-tile-rel-1 and eco-top-rel-1 are ``signoff run --release``
+on the four configurations, on the build of the main tree.
 
 Records
 -------

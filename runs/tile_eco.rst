@@ -1,4 +1,4 @@
-Metal-only ECO: symmetric saturation from the tile's spare cells (eco-tile-1 to eco-top-so-3)
+Metal-only ECO: symmetric saturation from the tile's spare cells (eco-tile-1 to clean-5)
 =============================================================================================
 
 The gain stage now saturates to -127 to +127 (specification, Symmetric
@@ -153,3 +153,26 @@ differs::
     PASS  mutants      2 of 2 items passed, 703 s
     all: 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent, 1 set aside)
     control: 95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+
+Fresh clone
+-----------
+
+``make signoff`` in a fresh clone of 85c78a0 with an empty build tree
+(clean-5, 3 h 27 min) built release 1.2 and then the ECO, and ran the four
+sign-off runs and every own check. The ECO'd tile's database, DEF, netlist
+and GDS, the top's GDS with it and every file of the ECO's hand-off set came
+out byte for byte as the main tree's, except that the parasitics differ in
+their date line and the ECO's synthesized netlist in the source paths that
+Yosys writes into it. From its log::
+
+    SIGNOFF PASS swm_tile: 30 passed; not applicable: frozen, macros, levels, faults
+    SIGNOFF PASS swm_top: 31 passed; not applicable: frozen, rebuilt, faults
+    PASS eco-bench: the patched bench passes on the patched RTL and fails on the released RTL
+    SIGNOFF PASS swm_tile-eco: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+    SIGNOFF PASS swm_top-eco: 31 passed; not applicable: lock, rebuilt, faults
+    27 passed, 0 failed
+
+The ECO runs there have one check more than eco-tile-so-2 and eco-top-so-3,
+because the record check now finds their figures in ``runs/signoff.csv``.
+``signoff run --release`` passed on both ECO configurations as well
+(eco-tile-rel-1 and eco-top-rel-1).

@@ -21,19 +21,29 @@ same placement without wires, and `runs/img/tile_final.png` the routed tile.
 
 ## Status
 
-Release 1.2 (commit 3709d1b) is the current release (`doc/release.rst`).
-Its layouts are built by commit 582cb1c, and the commits after it change documents,
-records and the pending list only. Both levels give SIGNOFF PASS:
+Release 1.3 (commit RELEASE) is the current release (`doc/release.rst`).
+It is release 1.2 with the gain stage's symmetric saturation, made as a
+metal-only ECO on release 1.2's layouts from the tiles' spare cells (see
+Metal-only ECO below). Release 1.2's layouts are built by commit 582cb1c,
+and `make` still builds them byte for byte. Both levels give SIGNOFF PASS:
 `signoff run signoff/swm_tile.toml` with 29 checks (run tile-so-11, the
 layout of tile-sp-6) and `signoff run signoff/swm_top.toml` with 30 checks
-(run top-so-13, the layout of top-eco-18). Every own check passes on these
-layouts, each with its bad input failing, and `signoff/pending` holds no
-open item. The outcome of `make signoff` in a fresh clone of 582cb1c is
-given in `doc/release.rst`: run clean-4 rebuilt both levels to the same
-databases, netlists, DEF and GDS byte for byte, and the sign-off of the top
-at the release commit in that clone gave SIGNOFF PASS.
+(run top-so-13, the layout of top-eco-18). So do both ECO configurations,
+`swm_tile-eco` with 28 checks (eco-tile-so-2) and `swm_top-eco` with 30
+(eco-top-so-3). Every own check passes on the released layouts and with the
+ECO'd tile, each with its bad input failing, and `signoff/pending` holds no
+open item.
 
-Against release 1.1 (commit 39aa24c) release 1.2 brings these changes,
+`make signoff` in a fresh clone of commit 85c78a0 with an empty build tree
+(run clean-5, 3 h 27 min) passed all 27 of its steps. It rebuilt both
+levels and the ECO'd tile to the same databases, netlists, DEF and GDS
+byte for byte, and gave SIGNOFF PASS at both levels and for both ECO
+configurations. The commits after 85c78a0 change documents and records and
+add the ECO picture's script only. `signoff run --release` passes on all
+four configurations (runs tile-rel-3, top-rel-3, eco-tile-rel-1 and
+eco-top-rel-1).
+
+Against release 1.1 (commit 39aa24c) release 1.2 brought these changes,
 each with its record in `runs/`:
 
 - Spare cells in both levels, placed by the detailed placement stage in
@@ -62,7 +72,7 @@ each with its record in `runs/`:
   outline calculation counts it (45.4% against 46 +/- 1), and prints the
   density over the placed keep-outs beside it.
 
-Releases are named by commit: release 1.2 is 3709d1b, release 1.1 39aa24c
+Releases are named by commit: release 1.3 is RELEASE, release 1.2 3709d1b, release 1.1 39aa24c
 and release 1.0 0022ec0 (`doc/release.rst`); a fresh clone carries no tags.
 
 RTL freeze: the RTL in `rtl/` and the design files in `designs/` are frozen
@@ -100,6 +110,11 @@ at commit 08d1bf0, and `signoff run --only lock` holds `rtl/` to it.
 | link report, 64 links and bypass bus | all close, one register per tile | all close, one register per tile | link-report on top-so-13, 582cb1c |
 | tile models against flat timing | within 0.1 ns at each boundary | within 0.1 ns | model-timing, 582cb1c |
 | scan chains, both levels | at most 450 flops, shift through every chain | top 58 chains of at most 365, tile 10 of at most 335, all shift | scan-shift, 582cb1c |
+| ECO: cells added, removed or moved | none | none | eco-tile-so-2, 6599052 |
+| ECO: nets rerouted in the tile | at most 300 (the ECO's own goal) | 299, from 112 spares; 0 of 21,211 other nets changed | eco-tile-so-2, 6599052 |
+| ECO'd tile, setup (func, slow) and hold | at least 0 | +0.361 ns, +0.078 ns | eco-tile-so-2, 6599052 |
+| top with the ECO'd tiles, setup and hold | at least 0 | +0.265 ns, +0.005 ns | eco-top-so-3, 2e08ba8 |
+| ECO spares, distance to the register fed | no limit | mean 235 um, max 420 um | eco-tile-1, 6231ecb |
 
 The tile's layout and sign-off run were made at commit 388f20a; the
 commits up to 582cb1c leave the tile's inputs unchanged. Sign-off's IR
@@ -138,11 +153,13 @@ Weaknesses that no check fails on:
   comparison's per-pin lines are only informative.
 - The flow's detailed route stage still lets the top go on with antenna nets
   (its setting `route_may_fail`), which the ECO stage then repairs.
+- The ECO's spares sit up to 420 um from the registers that they feed
+  (see Metal-only ECO below).
 - Mutant survivors 8 and 29 at the top and 4 and 100 in the tile each have
   a bench test aimed at them, and none shows in traffic that the
   specification allows (`runs/bench_resets.rst`). Top mutant 7 survives too.
 
-## Metal-only ECO (release 1.3 candidate)
+## Metal-only ECO (release 1.3)
 
 The gain stage's symmetric saturation (-127 to +127) is built as a
 metal-only ECO on the layouts of release 1.2 (specification, Symmetric
@@ -151,10 +168,13 @@ saturation; `runs/tile_eco.rst`). The frozen design stays as it is: `rtl/`,
 and the RTL, model, case and bench changes are patches in `eco/` that make
 applies to a copy under `build/eco/src`.
 
+- `make eco-bench`: the patched bench passes on the patched RTL and fails
+  on the released RTL, on a -128 output where -127 is expected.
 - `make eco-tile` synthesizes the patched RTL and runs
   `eco/swm_tile_saturation.tcl` on the released tile: 112 spare gates are
   connected and their 299 nets routed with every other wire held (0 of
   21,211 other nets changed, no cell added, moved or removed).
+  `runs/img/tile_eco.png` shows them.
 - `make eco-tile-signoff`: SIGNOFF PASS for `swm_tile-eco` with 28 checks
   (run eco-tile-so-2), base layers, pins, pin order and outline frozen
   against the released tile, setup +0.361 ns and hold +0.078 ns.
@@ -167,12 +187,16 @@ applies to a copy under `build/eco/src`.
   released top with four ECO'd tiles, and flat timing, compute-clock skew
   (0.577 ns), the link report and model timing with the ECO'd tile's
   models over that top pass (runs eco-checks-1, eco-scan-top-1 and
-  eco-model-timing-1).
+  eco-model-timing-2). These write where the release's own checks write,
+  so run the release's again after them.
+- `make handoff` writes the ECO's views in `build/handoff/eco`, beside the
+  release's.
 
-Not done yet, so release 1.3 is not made: `make handoff` does not yet build
-the ECO's views beside the release's (`make eco-top` writes them in
-`build/eco/swm_tile/views`), and `make signoff`, which now runs the ECO
-steps after the release's, was not run in a fresh clone with them.
+The ECO's spares sit up to 420 um from the registers that they feed, while
+the spare rule keeps a cluster within 100 um of every register: 84 spares
+near the gain stage have outputs under other nets' Metal2 and were left
+out, and the gain stage's own clusters could not carry all 112 gates
+without them.
 
 ## Tools
 
