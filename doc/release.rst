@@ -4,12 +4,12 @@ Releases
 Release 1.3
 -----------
 
-Release 1.3 is commit RELEASE. It is release 1.2 with the symmetric
+Release 1.3 is commit 85c78a0. It is release 1.2 with the symmetric
 saturation of the gain stage (-127 to +127), made as a metal-only ECO on
 release 1.2's layouts from the tiles' spare cells (specification,
-Symmetric saturation; ``runs/tile_eco.rst``). Its scripts are those of
-commit 85c78a0, and the commits after it change documents and records and
-add the script of the ECO's picture only.
+Symmetric saturation; ``runs/tile_eco.rst``). The commits after it change
+documents and records and add the script of the ECO's picture only, so its
+release notes stand in those later commits.
 
 The ECO connects 112 spare gates in each tile and routes their 299 nets
 with every other wire held. No cell is added, moved or removed, the base
@@ -37,19 +37,18 @@ link report and model timing (eco-checks-1, eco-scan-top-1,
 eco-model-timing-2). ``make handoff`` writes the ECO's views in
 ``build/handoff/eco`` beside the release's.
 
-``make signoff`` in a fresh clone of commit 85c78a0 with an empty build
+``make signoff`` in a fresh clone of the release commit with an empty build
 tree (run clean-5, 3 h 27 min on eight cores of a shared machine) passed
-all 27 of its steps. It rebuilt both levels and the ECO'd tile to the
-same databases, DEF, netlists and GDS byte for byte as the layouts above
-(the ECO's
-synthesized netlist differs only in the source paths that Yosys writes
-into it), and gave SIGNOFF PASS at both levels of the release (30 and 31
-checks) and for both ECO configurations (29 and 31 checks, each with its
-record check). The ECO's hand-off set came out byte for byte as the main
-tree's too. ``signoff run --release`` passes on all four
-configurations on the build of the main tree at commit 5860951 (runs
-tile-rel-3, top-rel-3, eco-tile-rel-1 and eco-top-rel-1). ``make ci`` in a
-fresh clone of 85c78a0 passed, 9 passed and 0 failed.
+all 27 of its steps. It rebuilt both levels and the ECO'd tile to the same
+databases, DEF, netlists and GDS byte for byte as the layouts above, and
+the ECO's hand-off set too, except for the date line of the parasitics and
+the source paths that Yosys writes into the ECO's synthesized netlist. It
+gave SIGNOFF PASS at both levels of the release (30 and 31 checks) and for
+both ECO configurations (29 and 31 checks, each with its record check).
+``signoff run --release`` passes on all four configurations on the build of
+the main tree at commit 5860951 (runs tile-rel-3, top-rel-3, eco-tile-rel-1
+and eco-top-rel-1). ``make ci`` in a fresh clone of the release commit
+passed, 9 passed and 0 failed.
 
 Open at this release: the ECO's spares sit up to 420 um from the registers
 that they feed (mean 235 um), against the 100 um that the spare rule keeps

@@ -21,7 +21,7 @@ same placement without wires, and `runs/img/tile_final.png` the routed tile.
 
 ## Status
 
-Release 1.3 (commit RELEASE) is the current release (`doc/release.rst`).
+Release 1.3 (commit 85c78a0) is the current release (`doc/release.rst`).
 It is release 1.2 with the gain stage's symmetric saturation, made as a
 metal-only ECO on release 1.2's layouts from the tiles' spare cells (see
 Metal-only ECO below). Release 1.2's layouts are built by commit 582cb1c,
@@ -34,13 +34,14 @@ layout of tile-sp-6) and `signoff run signoff/swm_top.toml` with 30 checks
 ECO'd tile, each with its bad input failing, and `signoff/pending` holds no
 open item.
 
-`make signoff` in a fresh clone of commit 85c78a0 with an empty build tree
-(run clean-5, 3 h 27 min) passed all 27 of its steps. It rebuilt both
+`make signoff` in a fresh clone of the release commit with an empty build
+tree (run clean-5, 3 h 27 min) passed all 27 of its steps. It rebuilt both
 levels and the ECO'd tile to the same databases, netlists, DEF and GDS
 byte for byte, and gave SIGNOFF PASS at both levels and for both ECO
 configurations. The commits after 85c78a0 change documents and records and
-add the ECO picture's script only. `signoff run --release` passes on all
-four configurations (runs tile-rel-3, top-rel-3, eco-tile-rel-1 and
+add the ECO picture's script only, so this README and `doc/release.rst`
+describe the release from a later commit. `signoff run --release` passes
+on all four configurations (runs tile-rel-3, top-rel-3, eco-tile-rel-1 and
 eco-top-rel-1).
 
 Against release 1.1 (commit 39aa24c) release 1.2 brought these changes,
@@ -72,7 +73,7 @@ each with its record in `runs/`:
   outline calculation counts it (45.4% against 46 +/- 1), and prints the
   density over the placed keep-outs beside it.
 
-Releases are named by commit: release 1.3 is RELEASE, release 1.2 3709d1b, release 1.1 39aa24c
+Releases are named by commit: release 1.3 is 85c78a0, release 1.2 3709d1b, release 1.1 39aa24c
 and release 1.0 0022ec0 (`doc/release.rst`); a fresh clone carries no tags.
 
 RTL freeze: the RTL in `rtl/` and the design files in `designs/` are frozen
