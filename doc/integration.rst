@@ -312,6 +312,15 @@ Liberty are also committed in ``views/swm_tile`` by ``make handoff-commit``,
 and sign-off's rebuilt check holds them to the ones built from the present
 tile.
 
+Release 1.3 carries the symmetric saturation as a metal-only ECO of the tile
+(specification, Symmetric saturation). Its views are the same set, in
+``build/handoff/eco/swm_tile`` and ``build/handoff/eco/swm_top``, and these
+are the ones to integrate for release 1.3. The tile's abstract is the
+released one. Its GDS, netlists, parasitics and Liberty views change, and
+the top timed with the ECO'd tile's models stays within 0.1 ns of flat
+timing at every tile boundary (``runs/tile_eco.rst``). The top's files are the released ones except its
+GDS, which holds the ECO'd tiles.
+
 =========  ===========  ===========  ============================================================
 view       tile         top          content
 =========  ===========  ===========  ============================================================
