@@ -15,6 +15,10 @@ LANES = 8
 MIDDLES = 8
 GAIN_MAX = 255
 
+# Egress range, symmetric so that a later negation cannot overflow
+OUTPUT_MIN = -127
+OUTPUT_MAX = 127
+
 # Store fields and addresses
 COPY = 0
 INGRESS_BENES = 1
@@ -41,9 +45,9 @@ def middle_address(switch, slot):
 
 
 def gain_product(sample, gain):
-    """sat8((x * g + 64) >>> 7) for one signed 8-bit component."""
+    """(x * g + 64) >>> 7 for one signed 8-bit component, saturated to -127..+127."""
     value = (sample * gain + 64) >> 7
-    return max(-128, min(127, value))
+    return max(OUTPUT_MIN, min(OUTPUT_MAX, value))
 
 
 def idle_map(slots=SLOTS):

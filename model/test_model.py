@@ -83,13 +83,13 @@ def check_structural(connections, rng, slots=model.SLOTS, rounds=3):
     (-3, 64, -1),
     (-1, 192, -1),
     (127, 128, 127),
-    (-128, 128, -128),
+    (-128, 128, -127),
     (100, 129, 101),
     (127, 255, 127),
-    (-128, 255, -128),
+    (-128, 255, -127),
     (-128, 127, -127),
     (64, 255, 127),
-    (-65, 255, -128),
+    (-65, 255, -127),
     (-64, 254, -127),
     (127, 0, 0),
 ])
@@ -101,7 +101,44 @@ def test_gain_product_rounds_half_up_and_saturates():
     for sample in range(-128, 128):
         for gain in range(256):
             exact = floor(Fraction(sample * gain, 128) + Fraction(1, 2))
-            assert model.gain_product(sample, gain) == max(-128, min(127, exact))
+            assert model.gain_product(sample, gain) == max(-127, min(127, exact))
+
+
+# A rounded product of exactly -128, of -129 and of the most negative product,
+# then the edges that stay as they were
+@pytest.mark.parametrize("sample, gain, rounded, result", [
+    (-128, 128, -128, -127),
+    (-127, 129, -128, -127),
+    (-86, 191, -128, -127),
+    (-128, 129, -129, -127),
+    (-100, 200, -156, -127),
+    (-128, 255, -255, -127),
+    (-128, 127, -127, -127),
+    (-127, 128, -127, -127),
+    (-64, 255, -127, -127),
+    (127, 128, 127, 127),
+    (127, 129, 128, 127),
+    (100, 200, 156, 127),
+    (127, 255, 253, 127),
+])
+def test_gain_product_saturates_symmetrically(sample, gain, rounded, result):
+    assert (sample * gain + 64) >> 7 == rounded
+    assert model.gain_product(sample, gain) == result
+
+
+def test_gain_product_never_gives_minus_128():
+    results = {model.gain_product(sample, gain) for sample in range(-128, 128) for gain in range(256)}
+    assert min(results) == -127
+    assert max(results) == 127
+    assert -128 not in results
+
+
+def test_gain_product_changes_only_minus_128():
+    for sample in range(-128, 128):
+        for gain in range(256):
+            before = max(-128, min(127, (sample * gain + 64) >> 7))
+            expected = -127 if before == -128 else before
+            assert model.gain_product(sample, gain) == expected
 
 
 # Benes networks
@@ -372,7 +409,7 @@ def committed_cases():
 def test_cases_regenerate_byte_identical(tmp_path):
     assert gen_cases.main(["--out", str(tmp_path)]) == 0
     generated = sorted(path.name for path in tmp_path.iterdir())
-    assert len(generated) == 30
+    assert len(generated) == 38
     for name in generated:
         committed = CASE_DIR / name
         assert committed.is_file(), f"{committed} missing"
@@ -394,7 +431,7 @@ def test_case_files_agree(stem):
 
     entries = [connections[s][q][b] for s in range(model.SLOTS) for q in range(4) for b in range(8)]
     name = stem.split("_m")[0]
-    if name in ("permute", "swap", "gain", "identity"):
+    if name in ("permute", "swap", "gain", "identity", "saturate"):
         assert None not in entries
         for s in range(model.SLOTS):
             sources = {connections[s][q][b][:2] for q in range(4) for b in range(8)}
@@ -414,6 +451,50 @@ def test_case_files_agree(stem):
             sources = {connections[s][q][b][:2] for q in range(4) for b in range(8) if connections[s][q][b]}
             assert 1 <= idle <= 8
             assert len(sources) <= 12
+
+
+def saturate_case(k):
+    connections = gen_cases.read_map(CASE_DIR / f"saturate_m{k}.map.hex", model.SLOTS)
+    ingress = gen_cases.read_data(CASE_DIR / f"saturate_m{k}.data.hex", model.SLOTS)
+    egress = gen_cases.read_egress(CASE_DIR / f"saturate_m{k}.out.hex", model.SLOTS)
+    return connections, ingress, egress
+
+
+@pytest.mark.parametrize("k", [0, 1])
+def test_saturate_case_gives_the_model_output(k):
+    connections, ingress, egress = saturate_case(k)
+    assert egress == model.expected(connections, ingress)
+    assert egress == model.simulate(gen_cases.read_cfg(CASE_DIR / f"saturate_m{k}.cfg.hex"), ingress)
+
+
+# Every edge on I and on Q in every tile, lane and slot, over both maps
+def test_saturate_cases_reach_every_edge():
+    reached = {}
+    for k in (0, 1):
+        connections, ingress, egress = saturate_case(k)
+        for s in range(model.SLOTS):
+            for q in range(model.TILES):
+                for b in range(model.LANES):
+                    port, lane, gain = connections[s][q][b]
+                    for part in (0, 1):
+                        rounded = (ingress[s][port][lane][part] * gain + 64) >> 7
+                        edge = [n for n, (_, test) in enumerate(gen_cases.EDGES) if test(rounded)]
+                        assert len(edge) == 1, f"map {k} slot {s} egress ({q}, {b}): rounded {rounded} on no edge"
+                        reached.setdefault((q, part, edge[0]), set()).add((b, s, gain))
+                        assert egress[s][q][b][part] == max(-127, min(127, rounded))
+    assert len(reached) == model.TILES * 2 * len(gen_cases.EDGES)
+    for places in reached.values():
+        assert {b for b, _, _ in places} == set(range(model.LANES))
+        assert {s for _, s, _ in places} == set(range(model.SLOTS))
+        assert len({g for _, _, g in places}) >= 3
+
+
+def test_saturate_case_never_leaves_minus_128():
+    for k in (0, 1):
+        egress = gen_cases.read_egress(CASE_DIR / f"saturate_m{k}.out.hex", model.SLOTS)
+        values = [part for slot_out in egress for lanes in slot_out for sample in lanes for part in sample]
+        assert -128 not in values
+        assert values.count(-127) > values.count(127) > 0
 
 
 def test_swap_maps_differ_everywhere():
@@ -440,3 +521,11 @@ def test_case_reader_rejects_bad_files(tmp_path):
     path.write_text("\n".join(lines[:-1]) + "\n")
     with pytest.raises(ValueError):
         gen_cases.read_map(path, model.SLOTS)
+    lines = (CASE_DIR / "saturate_m0.out.hex").read_text().splitlines()
+    path = tmp_path / "bad.out.hex"
+    path.write_text("\n".join(lines[:-1]) + "\n")
+    with pytest.raises(ValueError):
+        gen_cases.read_egress(path, model.SLOTS)
+    path.write_text("\n".join(lines[:-1] + ["00FF00"]) + "\n")
+    with pytest.raises(ValueError, match="malformed"):
+        gen_cases.read_egress(path, model.SLOTS)

@@ -1,5 +1,5 @@
 // Egress gain: each lane's I and Q are multiplied by the lane's unsigned Q1.7
-// gain for the slot, then rounded half up and saturated to 8 bits. The full
+// gain for the slot, then rounded half up and saturated to -127..+127. The full
 // product is registered and the rounding sits in front of the output register,
 // so the multiplier and the saturation get a cycle each.
 module swm_gain_stage (
@@ -10,6 +10,7 @@ module swm_gain_stage (
   output logic [swm_pkg::PORT_W-1:0]     out_data,
   output logic [swm_pkg::LANES-1:0]      out_valid,
   output logic                           out_fstart,
+  input  logic [swm_pkg::SLOT_W-1:0]     slot,
   input  logic                           sync,
   input  logic                           swap,
   input  logic                           write_low,
@@ -26,30 +27,23 @@ module swm_gain_stage (
   localparam int GAIN_W = swm_pkg::GAIN_W;
   localparam int W = swm_pkg::WORD_W;
 
-  logic [swm_pkg::SLOT_W-1:0]    next_slot;
   logic [LANES*GAIN_W-1:0]       gain;
   logic                          select_fstart;
   logic                          product_fstart;
 
   // Round half up and saturate a Q1.7-scaled product
+  // The range is symmetric, so that a later negation cannot overflow.
   function automatic logic [7:0] round_saturate(input logic signed [15:0] product);
     logic signed [15:0] rounded;
     rounded = (product + 16'sd64) >>> 7;
     if (rounded > 16'sd127) begin
       return 8'h7f;
-    end else if (rounded < -16'sd128) begin
-      return 8'h80;
+    end else if (rounded < -16'sd127) begin
+      return 8'h81;
     end else begin
       return rounded[7:0];
     end
   endfunction
-
-  swm_slot_counter u_counter (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .sync      (sync),
-    .next_slot (next_slot)
-  );
 
   // Gain stores, lanes 0 to 3 and lanes 4 to 7
   swm_slot_store #(
@@ -63,7 +57,7 @@ module swm_gain_stage (
     .write_data   (write_data),
     .read_slot    (read_slot),
     .read_data    (read_low),
-    .next_slot    (next_slot),
+    .next_slot    (slot),
     .swap         (swap),
     .select       (gain[0 +: 4*GAIN_W])
   );
@@ -79,19 +73,20 @@ module swm_gain_stage (
     .write_data   (write_data),
     .read_slot    (read_slot),
     .read_data    (read_high),
-    .next_slot    (next_slot),
+    .next_slot    (slot),
     .swap         (swap),
     .select       (gain[4*GAIN_W +: 4*GAIN_W])
   );
 
-  // Frame start, alongside the gain, product and output registers
+  // Frame start, alongside the gain, product and output registers. It follows
+  // frame_sync, so it marks only a slot 0 that the frame phase gave.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_fstart <= 1'b0;
       product_fstart <= 1'b0;
       out_fstart <= 1'b0;
     end else begin
-      select_fstart <= (next_slot == '0);
+      select_fstart <= sync;
       product_fstart <= select_fstart;
       out_fstart <= product_fstart;
     end

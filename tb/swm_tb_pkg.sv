@@ -4,15 +4,15 @@ package swm_tb_pkg;
   // Lane source: ingress port * 8 + lane, or idle
   localparam logic [5:0] IDLE_SOURCE = 6'd63;
 
-  // Gain on one signed 8-bit value, rounded half up and saturated
+  // Gain on one signed 8-bit value, rounded half up and saturated to -127..+127
   function automatic logic [7:0] scale(logic [7:0] x, logic [7:0] gain);
     int product;
     product = (int'($signed(x)) * int'(gain) + 64) >>> 7;
     if (product > 127) begin
       product = 127;
     end
-    if (product < -128) begin
-      product = -128;
+    if (product < -127) begin
+      product = -127;
     end
     return product[7:0];
   endfunction
