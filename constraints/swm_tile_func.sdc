@@ -54,7 +54,7 @@ set_input_delay {*}$clk_edge -max $input_budget [get_ports down_lane*]
 set_input_delay {*}$clk_edge -min 0.0 [get_ports down_lane*]
 
 # Frame control, store bus and reset from the top
-set control_inputs [get_ports {frame_sync frame_swap cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n}]
+set control_inputs [get_ports {frame_slot* frame_sync frame_swap cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n}]
 set_input_delay {*}$clk_edge -max $input_budget $control_inputs
 set_input_delay {*}$clk_edge -min 0.0 $control_inputs
 set_output_delay {*}$clk_edge -max $output_budget [get_ports cfg_rdata*]

@@ -30,7 +30,7 @@ set clk_edge [at_mean_arrival clk]
 set budget 20.0
 
 # Data ports
-set data_inputs [get_ports {in_data* in_valid byp_in_* down_lane* frame_sync frame_swap cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n}]
+set data_inputs [get_ports {in_data* in_valid byp_in_* down_lane* frame_slot* frame_sync frame_swap cfg_valid cfg_write cfg_addr* cfg_wdata* rst_n}]
 set_input_delay {*}$clk_edge -max $budget $data_inputs
 set_input_delay {*}$clk_edge -min 0.0 $data_inputs
 set data_outputs [get_ports {out_data* out_valid* out_fstart byp_out_* up_lane* cfg_rdata*}]

@@ -4,7 +4,6 @@
     "rtl/swm_pkg.sv",
     "rtl/swm_clock_gate.sv",
     "rtl/swm_reset_sync.sv",
-    "rtl/swm_slot_counter.sv",
     "rtl/swm_slot_store.sv",
     "rtl/swm_switch_stage.sv",
     "rtl/swm_benes8.sv",

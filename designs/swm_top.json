@@ -6,7 +6,6 @@
     "rtl/swm_sync2.sv",
     "rtl/swm_reset_sync.sv",
     "rtl/swm_sram_256x32.sv",
-    "rtl/swm_slot_counter.sv",
     "rtl/swm_slot_store.sv",
     "rtl/swm_switch_stage.sv",
     "rtl/swm_benes8.sv",

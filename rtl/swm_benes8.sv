@@ -1,14 +1,14 @@
 // 8x8 Benes network of five registered switch stages, each with its own store.
-// Stage k takes bits [4k+3:4k] of the per-slot network word. Its slot counter is
-// set by its own frame sync pulse, so its select register always holds the
-// setting for the slot of the lanes at its inputs.
+// Stage k takes bits [4k+3:4k] of the per-slot network word. Its slot input gives
+// the slot of the lanes that reach the stage in the next cycle, so its select
+// register always holds the setting for the slot of the lanes at its inputs.
 module swm_benes8 (
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            scan_en,
   input  logic [swm_pkg::LINK_W-1:0]      in_lane,
   output logic [swm_pkg::LINK_W-1:0]      out_lane,
-  input  logic [4:0]                      sync,
+  input  logic [5*swm_pkg::SLOT_W-1:0]    slot,
   input  logic [4:0]                      swap,
   input  logic                            write_enable,
   input  logic [swm_pkg::SLOT_W-1:0]      write_slot,
@@ -25,15 +25,7 @@ module swm_benes8 (
 
   // Switch stages and their stores
   for (genvar k = 0; k < STAGES; k++) begin : g_stage
-    logic [swm_pkg::SLOT_W-1:0] next_slot;
-    logic [3:0]                 select;
-
-    swm_slot_counter u_counter (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .sync      (sync[k]),
-      .next_slot (next_slot)
-    );
+    logic [3:0] select;
 
     swm_slot_store #(
       .WIDTH (4)
@@ -46,7 +38,7 @@ module swm_benes8 (
       .write_data   (write_data[4*k +: 4]),
       .read_slot    (read_slot),
       .read_data    (read_data[4*k +: 4]),
-      .next_slot    (next_slot),
+      .next_slot    (slot[k*swm_pkg::SLOT_W +: swm_pkg::SLOT_W]),
       .swap         (swap[k]),
       .select       (select)
     );

@@ -8,7 +8,7 @@ module swm_copy_stage (
   input  logic [swm_pkg::PORT_W-1:0] in_data,
   input  logic                       in_valid,
   output logic [swm_pkg::LINK_W-1:0] out_lane,
-  input  logic                       sync,
+  input  logic [swm_pkg::SLOT_W-1:0] slot,
   input  logic                       swap,
   input  logic                       write_enable,
   input  logic [swm_pkg::SLOT_W-1:0] write_slot,
@@ -21,15 +21,7 @@ module swm_copy_stage (
   localparam int SAMPLE_W = swm_pkg::SAMPLE_W;
   localparam int W = swm_pkg::WORD_W;
 
-  logic [swm_pkg::SLOT_W-1:0] next_slot;
   logic [swm_pkg::COPY_W-1:0] select;
-
-  swm_slot_counter u_counter (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .sync      (sync),
-    .next_slot (next_slot)
-  );
 
   swm_slot_store #(
     .WIDTH (swm_pkg::COPY_W)
@@ -42,7 +34,7 @@ module swm_copy_stage (
     .write_data   (write_data),
     .read_slot    (read_slot),
     .read_data    (read_data),
-    .next_slot    (next_slot),
+    .next_slot    (slot),
     .swap         (swap),
     .select       (select)
   );

@@ -1,8 +1,9 @@
 // Frame phase and swap sequencing. The slot counter follows the reference port's
 // samples in their input register and is re-phased by each valid frame start there.
-// frame_sync is raised one cycle before slot 0 reaches the tiles, which is when the
-// counted slot equals the reference delay modulo SLOTS. A swap request waits for
-// the next frame_sync and leaves with it as frame_swap.
+// frame_slot gives, one cycle ahead, the slot of the sample that reaches the tiles,
+// which is the counted slot minus the reference delay modulo SLOTS, and frame_sync
+// marks slot 0. A swap request waits for the next frame_sync and leaves with it as
+// frame_swap.
 module swm_frame_ctrl (
   input  logic                                        clk,
   input  logic                                        rst_n,
@@ -10,6 +11,7 @@ module swm_frame_ctrl (
   input  logic [1:0]                                  ref_port,
   input  logic [swm_pkg::TILES*swm_pkg::DELAY_W-1:0]  delay,
   input  logic                                        swap_request,
+  output logic [swm_pkg::SLOT_W-1:0]                  frame_slot,
   output logic                                        frame_sync,
   output logic                                        frame_swap,
   output logic                                        swap_busy
@@ -31,6 +33,7 @@ module swm_frame_ctrl (
   logic [SLOT_W-1:0]       count;
   logic [SLOT_W-1:0]       input_slot;
   logic [SLOT_W-1:0]       next_count;
+  logic [SLOT_W-1:0]       slot_next;
   logic                    sync_next;
   logic                    swap_next;
   logic                    swap_waiting;
@@ -75,7 +78,8 @@ module swm_frame_ctrl (
 
   // Slot of the reference sample in its input register
   assign input_slot = frame_start[reference] ? '0 : count;
-  assign sync_next = input_slot == delay_slot[reference];
+  assign slot_next = slot_sub(input_slot, delay_slot[reference]);
+  assign sync_next = slot_next == '0;
 
   // A change of reference port moves the count by the difference of the two
   // delays, so the phase runs on unchanged until the new port's next frame start.
@@ -92,9 +96,11 @@ module swm_frame_ctrl (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= SLOT_W'(SLOTS - 1);
+      frame_slot <= '0;
       frame_sync <= 1'b0;
     end else begin
       count <= next_count;
+      frame_slot <= slot_next;
       frame_sync <= sync_next;
     end
   end

@@ -1,9 +1,9 @@
 // One 4x4 Benes switch of the middle stage: three registered columns of two 2x2
-// switches, each column with its own slot store. The switch keeps its own slot
-// counter, set by frame_sync, so that the select of column k holds the setting of
-// slot 0 in cycle 8 + k after frame_sync, when slot 0 is at that column's inputs.
-// Store accesses are registered at the boundary and answered one cycle later, as
-// in the tile.
+// switches, each column with its own slot store. The switch delays frame_slot on
+// its own, so that the select of column k holds, in cycle 8 + k after frame
+// control sent a slot, the setting of that slot, when its sample is at that
+// column's inputs. Store accesses are registered at the boundary and answered one
+// cycle later, as in the tile.
 module swm_middle_switch #(
   parameter int INDEX = 0
 ) (
@@ -12,7 +12,7 @@ module swm_middle_switch #(
   input  logic                                    scan_en,
   input  logic [4*swm_pkg::WORD_W-1:0]            up_link,
   output logic [4*swm_pkg::WORD_W-1:0]            down_link,
-  input  logic                                    frame_sync,
+  input  logic [swm_pkg::SLOT_W-1:0]              frame_slot,
   input  logic                                    frame_swap,
   input  logic                                    cfg_valid,
   input  logic                                    cfg_write,
@@ -28,13 +28,13 @@ module swm_middle_switch #(
   localparam int BITS = swm_pkg::BENES4_BITS;
   localparam int STAGES = 3;
 
-  // Slot 0 reaches the up links 8 cycles after frame_sync, and column k loads its
-  // select for it at the edge 8 + k cycles after frame_sync.
-  localparam int SYNC_TAP = 5;
+  // A sample reaches the up links 8 cycles after frame control sent its slot, and
+  // column k loads its select for it at the edge 8 + k cycles after.
+  localparam int SLOT_TAP = 5;
   localparam int SWAP_TAP = 6;
   localparam int LINE_LENGTH = SWAP_TAP + STAGES;
 
-  logic [SYNC_TAP:0]         sync_line;
+  logic [SLOT_W-1:0]         slot_line [SLOT_TAP+1];
   logic [LINE_LENGTH-1:0]    swap_line;
   logic [SLOT_W-1:0]         stage_slot [STAGES];
 
@@ -50,32 +50,26 @@ module swm_middle_switch #(
   logic [4*W-1:0]            stage_out [STAGES];
   logic [1:0]                stage_select [STAGES];
 
-  // Frame sync and swap delay lines
+  // Slot and swap delay lines, and the next slot of each column
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      sync_line <= '0;
-      swap_line <= '0;
-    end else begin
-      sync_line <= {sync_line[SYNC_TAP-1:0], frame_sync};
-      swap_line <= {swap_line[LINE_LENGTH-2:0], frame_swap};
-    end
-  end
-
-  // Next slot of each column
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+      for (int n = 0; n <= SLOT_TAP; n++) begin
+        slot_line[n] <= '0;
+      end
       for (int k = 0; k < STAGES; k++) begin
         stage_slot[k] <= '0;
       end
+      swap_line <= '0;
     end else begin
-      if (sync_line[SYNC_TAP] || stage_slot[0] == SLOT_W'(SLOTS - 1)) begin
-        stage_slot[0] <= '0;
-      end else begin
-        stage_slot[0] <= stage_slot[0] + 1'b1;
+      slot_line[0] <= frame_slot;
+      for (int n = 1; n <= SLOT_TAP; n++) begin
+        slot_line[n] <= slot_line[n-1];
       end
+      stage_slot[0] <= slot_line[SLOT_TAP];
       for (int k = 1; k < STAGES; k++) begin
         stage_slot[k] <= stage_slot[k-1];
       end
+      swap_line <= {swap_line[LINE_LENGTH-2:0], frame_swap};
     end
   end
 

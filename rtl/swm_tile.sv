@@ -17,6 +17,7 @@ module swm_tile (
   output logic [swm_pkg::BYP_VALID_W-1:0]     byp_out_valid,
   output logic [swm_pkg::LINK_W-1:0]          up_lane,
   input  logic [swm_pkg::LINK_W-1:0]          down_lane,
+  input  logic [swm_pkg::SLOT_W-1:0]          frame_slot,
   input  logic                                frame_sync,
   input  logic                                frame_swap,
   input  logic                                cfg_valid,
@@ -36,12 +37,13 @@ module swm_tile (
   logic [swm_pkg::LINK_W-1:0]       copy_lane;
   logic [swm_pkg::LINK_W-1:0]       egress_lane;
 
-  logic                             copy_sync;
+  logic [swm_pkg::SLOT_W-1:0]       copy_slot;
   logic                             copy_swap;
-  logic [4:0]                       ingress_sync;
+  logic [5*swm_pkg::SLOT_W-1:0]     ingress_slot;
   logic [4:0]                       ingress_swap;
-  logic [4:0]                       egress_sync;
+  logic [5*swm_pkg::SLOT_W-1:0]     egress_slot;
   logic [4:0]                       egress_swap;
+  logic [swm_pkg::SLOT_W-1:0]       gain_slot;
   logic                             gain_sync;
   logic                             gain_swap;
 
@@ -94,14 +96,16 @@ module swm_tile (
   swm_tile_frame u_frame (
     .clk          (clk),
     .rst_n        (tile_rst_n),
+    .frame_slot   (frame_slot),
     .frame_sync   (frame_sync),
     .frame_swap   (frame_swap),
-    .copy_sync    (copy_sync),
+    .copy_slot    (copy_slot),
     .copy_swap    (copy_swap),
-    .ingress_sync (ingress_sync),
+    .ingress_slot (ingress_slot),
     .ingress_swap (ingress_swap),
-    .egress_sync  (egress_sync),
+    .egress_slot  (egress_slot),
     .egress_swap  (egress_swap),
+    .gain_slot    (gain_slot),
     .gain_sync    (gain_sync),
     .gain_swap    (gain_swap)
   );
@@ -136,7 +140,7 @@ module swm_tile (
     .in_data      (input_data),
     .in_valid     (input_valid),
     .out_lane     (copy_lane),
-    .sync         (copy_sync),
+    .slot         (copy_slot),
     .swap         (copy_swap),
     .write_enable (write_copy),
     .write_slot   (cfg_slot),
@@ -151,7 +155,7 @@ module swm_tile (
     .scan_en      (scan_en),
     .in_lane      (copy_lane),
     .out_lane     (up_lane),
-    .sync         (ingress_sync),
+    .slot         (ingress_slot),
     .swap         (ingress_swap),
     .write_enable (write_ingress),
     .write_slot   (cfg_slot),
@@ -167,7 +171,7 @@ module swm_tile (
     .scan_en      (scan_en),
     .in_lane      (down_lane),
     .out_lane     (egress_lane),
-    .sync         (egress_sync),
+    .slot         (egress_slot),
     .swap         (egress_swap),
     .write_enable (write_egress),
     .write_slot   (cfg_slot),
@@ -184,6 +188,7 @@ module swm_tile (
     .out_data   (out_data),
     .out_valid  (out_valid),
     .out_fstart (out_fstart),
+    .slot       (gain_slot),
     .sync       (gain_sync),
     .swap       (gain_swap),
     .write_low  (write_gain_low),

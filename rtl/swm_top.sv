@@ -87,6 +87,7 @@ module swm_top (
   logic [TILES*DELAY_W-1:0]       delay;
   logic                           swap_request;
   logic                           swap_busy;
+  logic [swm_pkg::SLOT_W-1:0]     frame_slot;
   logic                           frame_sync;
   logic                           frame_swap;
 
@@ -156,6 +157,7 @@ module swm_top (
     .ref_port     (ref_port),
     .delay        (delay),
     .swap_request (swap_request),
+    .frame_slot   (frame_slot),
     .frame_sync   (frame_sync),
     .frame_swap   (frame_swap),
     .swap_busy    (swap_busy)
@@ -222,7 +224,7 @@ module swm_top (
     .scan_en    (scan_en),
     .up_lane    (up_lane),
     .down_lane  (down_lane),
-    .frame_sync (frame_sync),
+    .frame_slot (frame_slot),
     .frame_swap (frame_swap),
     .cfg_valid  (middle_valid),
     .cfg_write  (store_write),
@@ -246,6 +248,7 @@ module swm_top (
     .byp_out_valid (south_byp_valid),
     .up_lane       (up_lane[0 +: LINK_W]),
     .down_lane     (down_lane[0 +: LINK_W]),
+    .frame_slot    (frame_slot),
     .frame_sync    (frame_sync),
     .frame_swap    (frame_swap),
     .cfg_valid     (tile_valid[0]),
@@ -273,6 +276,7 @@ module swm_top (
     .byp_out_valid (byp_out_valid[1:0]),
     .up_lane       (up_lane[LINK_W +: LINK_W]),
     .down_lane     (down_lane[LINK_W +: LINK_W]),
+    .frame_slot    (frame_slot),
     .frame_sync    (frame_sync),
     .frame_swap    (frame_swap),
     .cfg_valid     (tile_valid[1]),
@@ -300,6 +304,7 @@ module swm_top (
     .byp_out_valid (north_byp_valid),
     .up_lane       (up_lane[2 * LINK_W +: LINK_W]),
     .down_lane     (down_lane[2 * LINK_W +: LINK_W]),
+    .frame_slot    (frame_slot),
     .frame_sync    (frame_sync),
     .frame_swap    (frame_swap),
     .cfg_valid     (tile_valid[2]),
@@ -327,6 +332,7 @@ module swm_top (
     .byp_out_valid (byp_out_valid[3:2]),
     .up_lane       (up_lane[3 * LINK_W +: LINK_W]),
     .down_lane     (down_lane[3 * LINK_W +: LINK_W]),
+    .frame_slot    (frame_slot),
     .frame_sync    (frame_sync),
     .frame_swap    (frame_swap),
     .cfg_valid     (tile_valid[3]),

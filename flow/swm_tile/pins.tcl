@@ -86,7 +86,7 @@ for {set index 0} {$index < $lanes} {incr index} {
     [expr {($index + 0.5) * $eighth}]
 }
 
-set control [concat rst_n frame_sync frame_swap test_mode scan_en cfg_valid cfg_write [bus cfg_addr]]
+set control [concat rst_n [bus frame_slot] frame_sync frame_swap test_mode scan_en cfg_valid cfg_write [bus cfg_addr]]
 north_group clk [expr {0.5 * $die_width}]
 north_group $control [expr {0.5 * $die_width}]
 north_group [bus cfg_wdata] [expr {0.375 * $die_width}]

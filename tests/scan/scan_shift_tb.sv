@@ -82,6 +82,7 @@ module scan_shift_tb #(
     .byp_out_valid (),
     .up_lane       (),
     .down_lane     ('0),
+    .frame_slot    ('0),
     .frame_sync    (1'b0),
     .frame_swap    (1'b0),
     .cfg_valid     (1'b0),
