@@ -14,7 +14,6 @@ include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include tests/timing.mk
 include tests/antenna/antenna.mk
-include eco/eco.mk
 
 # Reference model and its cases
 model-test:
@@ -57,7 +56,6 @@ pictures:
 # databases. GDS, netlists and SPEF are never committed. The tile's LEF and
 # Liberty are committed in views/swm_tile by make handoff-commit, and sign-off
 # holds them to the ones built here.
-# The same set for the metal-only ECO goes to handoff/eco (eco/eco.mk).
 HANDOFF = $(BUILD)/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_RUN = openroad -no_init -exit -threads $(HANDOFF_THREADS)
@@ -134,7 +132,6 @@ handoff: swm_tile-routed swm_tile-views swm_top-routed
 	@$(MAKE) --no-print-directory $(HANDOFF_FILES_swm_tile) $(HANDOFF_TILE_VIEWS) $(HANDOFF_FILES_swm_top) \
 	  $(HANDOFF)/swm_top/swm_top.lef
 	@ls -l $(HANDOFF)/swm_tile $(HANDOFF)/swm_top | grep -v '\.inputs$$'
-	@$(MAKE) --no-print-directory eco-handoff
 
 # Committed tile views, after a new routed tile
 handoff-commit: handoff

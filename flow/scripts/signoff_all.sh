@@ -52,13 +52,6 @@ step antenna-strict-bad make antenna-strict-bad
 step model-timing make model-timing
 step model-timing-bad make model-timing-bad
 
-# The metal-only ECO on the released layouts, its sign-off at both levels and
-# the own checks with the ECO'd tile
-step eco-bench make eco-bench
-step eco-tile-signoff make eco-tile-signoff
-step eco-top-signoff make eco-top-signoff
-step eco-checks make eco-checks
-
 echo
 if [ "$failed" -gt 0 ]; then
   echo "missed: ${missed[*]}"

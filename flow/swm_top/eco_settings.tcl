@@ -46,7 +46,7 @@ set eco_rounds 4
 # SRAM clock advance, set on the extracted tree (flow/swm_top/eco_clock.tcl)
 # The advance is the specification's 0.4 ns on the mean register arrival. The
 # arrivals read there are late ones, which carry the constraints' late derate
-# of 1.05. Each tile has 3,366 register clock pins, whose mean arrival lies
+# of 1.05. Each tile has 3,372 register clock pins, whose mean arrival lies
 # at 0.555 of the range between their earliest and latest (clock skew on
 # the layout of top-eco-17: 2.665 to 2.937 ns, mean 2.816 ns). With the
 # earlier 0.667, the SRAMs came 0.350 ns ahead on average there.
@@ -54,7 +54,7 @@ set eco_rounds 4
 set eco_clock_script $level_dir/eco_clock.tcl
 set sram_clock_lead 0.4
 set late_derate 1.05
-set tile_clock_pins 3366
+set tile_clock_pins 3372
 set tile_latency_mean 0.555
 set sram_pad_buffer sg13g2_buf_8
 set sram_pad_delay 0.11
