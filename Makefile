@@ -14,6 +14,7 @@ include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include tests/timing.mk
 include tests/antenna/antenna.mk
+include tests/slots/slots.mk
 
 # Reference model and its cases
 model-test:

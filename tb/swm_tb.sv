@@ -176,6 +176,8 @@ module swm_tb;
   int rec_vlo [RING];
   int rec_vhi [RING];
   bit rec_fstart [RING];
+  logic [3:0] rec_fstart_all [RING];
+  bit rec_lanes_used [RING];
 
   // Register model: pending stores, with a second value where a cut write may or may not have landed
   logic [31:0] sh_tile [4][SLOTS][5];
@@ -975,6 +977,11 @@ module swm_tb;
     end
 
     rec_fstart[r] = eg_fstart[0];
+    rec_lanes_used[r] = 1'b0;
+    for (int q = 0; q < port_count; q++) begin
+      rec_fstart_all[r][q] = eg_fstart[q];
+      rec_lanes_used[r] |= eg_valid[q] != 8'h0 || eg_data[q] != 128'h0;
+    end
     track_phase(n);
     make_record(n);
     if (check_on) begin
@@ -2283,6 +2290,254 @@ module swm_tb;
     reg_check(ADDR_CONTROL);
   endtask
 
+  // Maps with another route and gain in every slot, so that each egress sample shows the slot it
+  // was switched by
+  task automatic load_slot_maps();
+    for (int t = 0; t < port_count; t++) begin
+      int rotation;
+      rotation = rand_range(0, 7);
+      for (int s = 0; s < slot_count; s++) begin
+        logic [31:0] copy;
+        logic [63:0] gains;
+        for (int l = 0; l < port_lane_count; l++) begin
+          copy[4*l +: 4] = {1'b1, 3'(l + s + rotation)};
+          gains[8*l +: 8] = 8'(36 + 27 * s + rand_range(0, 15));
+        end
+        reg_write(tile_addr(t, s, 0), copy);
+        reg_write(tile_addr(t, s, 1), $urandom() & 32'h000F_FFFF);
+        reg_write(tile_addr(t, s, 2), $urandom() & 32'h000F_FFFF);
+        reg_write(tile_addr(t, s, 3), gains[31:0]);
+        reg_write(tile_addr(t, s, 4), gains[63:32]);
+      end
+    end
+    for (int j = 0; j < middle_count; j++) begin
+      for (int s = 0; s < slot_count; s++) begin
+        reg_write(middle_addr(j, s), $urandom() & 32'h3F);
+      end
+    end
+    swap_maps();
+    wait_clk(SLOTS + 40);
+  endtask
+
+  function automatic bit phase_cycle_fits(longint c, int v, int s);
+    for (int q = 0; q < port_count; q++) begin
+      if (eg_fstart[q] != (s == 0)) begin
+        return 1'b0;
+      end
+    end
+    return cycle_matches(c, v, s);
+  endfunction
+
+  function automatic string relative(longint c, longint k);
+    if (c < k) begin
+      return $sformatf("k-%0d", k - c);
+    end
+    return $sformatf("k+%0d", c - k);
+  endfunction
+
+  // Lanes of the egress cycle that carries tiles cycle c, against slot s of map version v
+  function automatic void report_phase_cycle(longint c, longint k, int v, int s);
+    string fits;
+    string starts;
+    int shown;
+    fits = "";
+    for (int other = 0; other < slot_count; other++) begin
+      if (cycle_matches(c, v, other)) begin
+        fits = $sformatf("%s %0d", fits, other);
+      end
+    end
+    starts = "";
+    for (int q = 0; q < port_count; q++) begin
+      starts = $sformatf("%s %0d", starts, eg_fstart[q]);
+    end
+    fail($sformatf("egress cycle %s (tiles %s) must carry slot %0d: its lanes fit slot(s)%s; eg0..3_fstart%s, expected %0d",
+                   relative(c + SWITCH_LATENCY, k), relative(c, k), s, fits == "" ? " none" : fits, starts, s == 0));
+    shown = 0;
+    for (int lane = 0; lane < lane_count && shown < 3; lane++) begin
+      if (!lane_matches(c, v, s, lane)) begin
+        logic [5:0] source;
+        int p;
+        longint from;
+        bit want_valid;
+        logic [15:0] want;
+        source = ver_src[v % 8][s][lane];
+        p = (source == IDLE_SOURCE) ? 0 : int'(source) / 8;
+        from = c - FEED_LATENCY - rec_delay_b[p][ring(c)];
+        want_valid = 1'b0;
+        want = 16'h0;
+        if (source != IDLE_SOURCE && source_valid(p, from, rec_epoch[ring(c)])) begin
+          want_valid = 1'b1;
+          want = scale_sample(hist_data[p][ring(from)][16*(source % 8) +: 16], ver_gain[v % 8][s][lane]);
+        end
+        $display("    egress port %0d lane %0d: expected valid %0d I %0d Q %0d (ingress port %0d lane %0d, cycle %s, gain %0d), got valid %0d I %0d Q %0d",
+                 lane / 8, lane % 8, want_valid, $signed(want[15:8]), $signed(want[7:0]), p, source % 8,
+                 relative(from, k), ver_gain[v % 8][s][lane], eg_valid[lane / 8][lane % 8],
+                 $signed(eg_data[lane / 8][16*(lane % 8) + 8 +: 8]), $signed(eg_data[lane / 8][16*(lane % 8) +: 8]));
+        shown++;
+      end
+    end
+  endfunction
+
+  // The reference port starts in cycle k with a frame start where the running phase is at slot
+  // shift, and frame control corrects the phase in k + 1. Samples that reach the tiles from k + 3
+  // on take the corrected slots, so its slot 0 reaches them in k + 3 + DELAY[ref], and samples
+  // that reached them up to k + 1 keep the old ones. The sample of k + 2 may take either. The
+  // other ports carry frames of the new phase. With rephase set they carry frames of the old
+  // phase up to the tiles' cycle k + 2, as when the demultiplexer moves every port at once.
+  task automatic phase_correction(int delays [4], int shift, bit rephase);
+    int ref_port;
+    int ref_delay;
+    int longest;
+    int v;
+    longint k;
+    longint start;
+    longint c_from;
+    longint c_to;
+    int checked;
+    string between;
+    logic [31:0] status;
+    ref_port = m_ref;
+    ref_delay = delays[ref_port];
+    longest = 0;
+    for (int p = 0; p < port_count; p++) begin
+      longest = (delays[p] > longest) ? delays[p] : longest;
+      longest = (m_delay[p] > longest) ? m_delay[p] : longest;
+    end
+
+    // Delay lines empty, delays in place, the phase known and no alignment error
+    stop_traffic();
+    wait_clk(longest + FEED_LATENCY + SWITCH_LATENCY + 4);
+    for (int p = 0; p < port_count; p++) begin
+      if (m_delay[p] != delays[p]) begin
+        reg_write(16'(ADDR_DELAY + 4 * p), 32'(delays[p]));
+      end
+    end
+    wait_clk(8);
+
+    // A lone reference frame start sets the phase where it is not known
+    if (!theta_known) begin
+      @(negedge clk);
+      #0.5;
+      tr_offset[ref_port] = int'((cyc + 3) % SLOTS);
+      tr_force_cycle[ref_port] = cyc + 3;
+      tr_start[ref_port] = cyc + 3;
+      tr_valid_pct[ref_port] = 0;
+      tr_on[ref_port] = 1'b1;
+      wait_clk(8);
+      tr_on[ref_port] = 1'b0;
+      tr_force_cycle[ref_port] = NEVER;
+      wait_clk(ref_delay + FEED_LATENCY + SWITCH_LATENCY + 4);
+    end
+    if (!theta_known) begin
+      fail("testbench: frame phase not known before the correction");
+      return;
+    end
+    reg_write(ADDR_STATUS, 32'hF0);
+
+    // Reference frame start in cycle k, where the running phase is at slot shift
+    @(negedge clk);
+    #0.5;
+    k = cyc + longest + SWITCH_LATENCY + 8;
+    while (slot_mod(theta_prev + int'(k - cyc)) != shift) begin
+      k++;
+    end
+
+    // Traffic of every port. Without rephase the other ports begin where neither phase has a slot 0
+    // before k + 3, so that their first samples agree with both phases.
+    start = k + 3;
+    if (rephase) begin
+      start = k - SWITCH_LATENCY + 2;
+    end else begin
+      while (start - 1 > k + 3 - SLOTS && slot_mod(int'(start - 1 - k - 3 - ref_delay)) != 0
+             && slot_mod(int'(start - 1 - k - 3 - ref_delay) + shift) != 0) begin
+        start--;
+      end
+    end
+    for (int p = 0; p < port_count; p++) begin
+      tr_offset[p] = slot_mod(int'(k % SLOTS) + ref_delay - delays[p] - (rephase && p != ref_port ? shift : 0));
+      tr_start[p] = (p == ref_port) ? k : start - FEED_LATENCY - delays[p];
+      tr_valid_pct[p] = 100;
+      tr_force_cycle[p] = NEVER;
+      tr_on[p] = 1'b1;
+    end
+
+    // With rephase, each other port moves to the new phase with its sample that reaches the tiles in k + 3
+    while (cyc < k) begin
+      @(negedge clk);
+      #0.5;
+      for (int p = 0; p < port_count; p++) begin
+        if (rephase && p != ref_port && cyc + 1 == k - delays[p]) begin
+          tr_offset[p] = slot_mod(int'(k % SLOTS) + ref_delay - delays[p]);
+        end
+      end
+    end
+
+    // Every egress cycle from the one that carries the oldest sample in the tiles at the
+    // correction to a frame past the corrected slot 0
+    v = ver_count - 1;
+    c_from = k + 2 - SWITCH_LATENCY;
+    c_to = k + 3 + ref_delay + SLOTS;
+    checked = 0;
+    between = "";
+    for (longint c = c_from; c <= c_to; c++) begin
+      int new_slot;
+      int old_slot;
+      bit fits;
+      while (cyc < c + SWITCH_LATENCY) begin
+        @(negedge clk);
+        #0.2;
+      end
+      new_slot = slot_mod(int'(c - k - 3 - ref_delay));
+      old_slot = slot_mod(new_slot + shift);
+      if (rec_slot[ring(c)] >= 0 && rec_slot[ring(c)] != (c <= k + 1 ? old_slot : new_slot)) begin
+        fail($sformatf("testbench: tiles cycle %s has slot %0d in the phase model, %0d here", relative(c, k),
+                       rec_slot[ring(c)], c <= k + 1 ? old_slot : new_slot));
+      end
+      if (c == k + 2) begin
+        fits = phase_cycle_fits(c, v, old_slot) || phase_cycle_fits(c, v, new_slot);
+        if (phase_cycle_fits(c, v, old_slot) != phase_cycle_fits(c, v, new_slot)) begin
+          between = phase_cycle_fits(c, v, old_slot) ? ", tiles k+2 by the old phase" : ", tiles k+2 by the new phase";
+        end
+      end else begin
+        fits = phase_cycle_fits(c, v, c <= k + 1 ? old_slot : new_slot);
+      end
+      if (!fits) begin
+        report_phase_cycle(c, k, v, c <= k + 2 ? old_slot : new_slot);
+      end
+      checked++;
+    end
+    lane_checks += 32 * checked;
+
+    wait_clk(SLOTS + 8);
+    reg_read(ADDR_STATUS, status);
+    if (status[7:4] != 4'h0) begin
+      fail($sformatf("STATUS.ALIGN_ERR is %b after a phase correction in which every port was aligned", status[7:4]));
+    end
+    $display("[%s] REF_PORT %0d, DELAY %0d %0d %0d %0d, reference frame start in cycle k = %0d with the phase at slot %0d, other ports from tiles cycle %s%s: egress cycles %s to %s checked%s",
+             test_name, ref_port, delays[0], delays[1], delays[2], delays[3], k, shift, relative(start, k),
+             rephase ? string'(", old phase up to k+2") : string'(""), relative(c_from + SWITCH_LATENCY, k), relative(c_to + SWITCH_LATENCY, k), between);
+  endtask
+
+  // First DELAY 1, 5, 9 and 5 from the reference port on, then DELAY[ref] at SLOTS - 1 and at
+  // random modulo SLOTS with the other ports moving phase in traffic
+  task automatic test_phase_correct();
+    int example [4];
+    int delays [4];
+    load_slot_maps();
+    example = '{1, 5, 9, 5};
+    for (int i = 0; i < port_count; i++) begin
+      delays[(m_ref + i) % 4] = example[i];
+    end
+    phase_correction(delays, 1, 1'b0);
+    for (int i = 0; i < 2; i++) begin
+      for (int p = 0; p < port_count; p++) begin
+        delays[p] = rand_range(0, 24);
+      end
+      delays[m_ref] = (i == 0 ? SLOTS - 1 : rand_range(1, SLOTS - 1)) + SLOTS * rand_range(0, 3);
+      phase_correction(delays, i == 0 ? SLOTS - 1 : rand_range(1, SLOTS - 1), 1'b1);
+    end
+  endtask
+
   // Sustained traffic on every lane for the throughput and power figures
   task automatic test_workload();
     int best;
@@ -2612,6 +2867,85 @@ module swm_tb;
     end
   endtask
 
+  // Egress frame starts around a compute reset, cycle by cycle. No frame-start output may
+  // rise before the first sample taken after the reset leaves, in cycle r + 22 at DELAY = 0
+  // for rst_n rising in cycle r, and from then on one comes every SLOTS cycles. The maps
+  // are cleared, so no lane may be valid or carry data in the whole window.
+  task automatic frame_starts_after_reset(int kind, bit traffic);
+    longint rise;
+    longint first_out;
+    longint last;
+    string seen;
+    string what;
+    bit wrong;
+    what = (kind == 2) ? "compute and fabric reset" : "compute reset";
+    what = {what, traffic ? ", ingress in traffic" : ", ingress idle"};
+    if (traffic) begin
+      start_traffic(100);
+    end else begin
+      stop_traffic();
+    end
+    wait_clk(rand_range(2 * SWITCH_LATENCY, 3 * SWITCH_LATENCY));
+    pulse_resets(kind, $realtime + clk_period * real'($urandom_range(1000)) / 1000.0, 1'b0, 1'b0);
+    rise = rst_rise_cyc;
+    first_out = taken_from + FEED_LATENCY + SWITCH_LATENCY;
+    if (first_out != rise + 22) begin
+      fail($sformatf("testbench: first sample taken leaves in cycle r+%0d, not r+22", first_out - rise));
+    end
+
+    // Reference port: a frame start in the last cycle not taken, then frames from the first sample taken
+    if (traffic) begin
+      tr_offset[0] = int'((rise + 1) % SLOTS);
+      tr_force_cycle[0] = rise + 1;
+      while (cyc < rise + 1) begin
+        @(negedge clk);
+      end
+      tr_offset[0] = int'((rise + 2) % SLOTS);
+      tr_force_cycle[0] = NEVER;
+    end
+
+    last = first_out + 3 * SLOTS;
+    while (cyc <= last) begin
+      @(negedge clk);
+    end
+    #0.2;
+    wrong = 1'b0;
+    seen = "";
+    for (longint n = reset_start_cyc + 1; n <= last; n++) begin
+      logic [3:0] want;
+      logic [3:0] got;
+      want = (n >= first_out && (n - first_out) % SLOTS == 0) ? 4'hF : 4'h0;
+      got = rec_fstart_all[ring(n)];
+      if (got != 4'h0) begin
+        seen = {seen, " r", n < rise ? $sformatf("-%0d", rise - n) : $sformatf("+%0d", n - rise)};
+        if (got != 4'hF) begin
+          seen = $sformatf("%s(ports %b)", seen, got);
+        end
+      end
+      if (got != want) begin
+        wrong = 1'b1;
+      end
+      if (rec_lanes_used[ring(n)]) begin
+        fail($sformatf("%s: an egress lane is valid or carries data in cycle r%0d (r is the cycle in which rst_n rises), with the maps cleared",
+                       what, n - rise));
+      end
+    end
+    lane_checks += 32 * (last - reset_start_cyc);
+    if (wrong) begin
+      fail($sformatf("%s, rst_n rising in cycle r: eg_fstart high in%s, expected low up to r+21, high in r+22 and every %0d cycles after",
+                     what, seen, SLOTS));
+    end else begin
+      $display("[%s] %s, rst_n rising in cycle r: eg_fstart high in%s", test_name, what, seen);
+    end
+  endtask
+
+  task automatic test_phase_start();
+    frame_starts_after_reset(0, 1'b0);
+    frame_starts_after_reset(0, 1'b1);
+    frame_starts_after_reset(2, 1'b0);
+    frame_starts_after_reset(2, 1'b1);
+  endtask
+
   // Both reset ports pulsed while scan_en is high and the clocks are stopped. The internal resets
   // stay inactive, so maps, registers and traffic carry on. The clocks then run in test mode until
   // the synchronizers, which the pulse cleared, have refilled, because functional mode would
@@ -2886,6 +3220,8 @@ module swm_tb;
       hist_byp_valid[i] = 4'h0;
       rec_slot[i] = -1;
       rec_skip[i] = 1'b1;
+      rec_fstart_all[i] = 4'h0;
+      rec_lanes_used[i] = 1'b0;
       rec_dead[i] = 1'b1;
       rec_epoch[i] = -1;
       rec_vlo[i] = 0;
@@ -2949,10 +3285,18 @@ module swm_tb;
       "reset_compute": test_reset(0);
       "reset_fabric": test_reset(1);
       "reset_both": test_reset(2);
-      "reset_phase": test_reset_phase();
+      "reset_phase": begin
+        test_reset_phase();
+        test_phase_start();
+      end
+      "phase_start": test_phase_start();
+      "phase_correct": test_phase_correct();
       "delay": test_delay();
       "ahb": test_ahb();
-      "align": test_align();
+      "align": begin
+        test_align();
+        test_phase_correct();
+      end
       "gain": test_gain();
       "workload": test_workload();
       default: fail($sformatf("unknown test %s", test_name));

@@ -38,6 +38,8 @@ step floorplan-bad make check-floorplan-bad
 step floorplan-bad-top make check-floorplan-bad-top
 step scan-shift make scan-shift
 step scan-shift-bad make scan-shift-bad
+step bench-slots make bench-slots
+step bench-slots-bad make bench-slots-bad
 step xprop make xprop
 step xprop-bad make xprop-bad
 step flat-timing make flat-timing
