@@ -217,8 +217,9 @@ In functional mode both straps must be tied or driven low. During shift
 ``rst_n`` and ``frst_n`` must be held high, and ``scan_en`` holds every
 internal reset inactive, so that shifting never pulses a reset. The 58 chains
 are listed in the interface specification: 10 in each tile, then 17 on
-``clk`` and one (chain 57) on ``fclk`` in the top. Each chain holds at most
-450 flip-flops. The SRAM outputs are unknown to a capture cycle and must be
+``clk`` and one (chain 57) on ``fclk`` in the top. At ``SLOTS`` of 7 or 8
+each tile has 12 chains, and the block has 66. Each chain holds at most 450
+flip-flops. The SRAM outputs are unknown to a capture cycle and must be
 masked by the pattern generator. Capture at the functional clock rate is not
 a timed mode.
 
@@ -244,10 +245,10 @@ Bypass bus
 The bypass bus is not interpreted. It takes exactly two ``clk`` cycles from
 the west edge to the east edge, with one register in each tile that its half
 crosses. These two registers are stages of the demultiplexer's own pipeline
-and must be counted there. A compute reset clears them, so the bus carries
-zeros while the compute domain is in reset and until the first words after
-it have passed both registers. The link and latency report gives the measured
-figures.
+and must be counted there. A compute reset clears them, and the bus carries
+zeros from the reset until the first word taken after it comes out, in the
+cycle that the interface specification gives in its section on data ports.
+The link and latency report gives the measured figures.
 
 Power
 -----
@@ -311,15 +312,6 @@ SPEF are build outputs and are not kept in the repository. The tile's LEF and
 Liberty are also committed in ``views/swm_tile`` by ``make handoff-commit``,
 and sign-off's rebuilt check holds them to the ones built from the present
 tile.
-
-Release 1.3 carries the symmetric saturation as a metal-only ECO of the tile
-(specification, Symmetric saturation). Its views are the same set, in
-``build/handoff/eco/swm_tile`` and ``build/handoff/eco/swm_top``, and these
-are the ones to integrate for release 1.3. The tile's abstract is the
-released one. Its GDS, netlists, parasitics and Liberty views change, and
-the top timed with the ECO'd tile's models stays within 0.1 ns of flat
-timing at every tile boundary (``runs/tile_eco.rst``). The top's files are the released ones except its
-GDS, which holds the ECO'd tiles.
 
 =========  ===========  ===========  ============================================================
 view       tile         top          content

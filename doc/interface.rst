@@ -50,7 +50,9 @@ The bypass bus is not interpreted. Bits 63:0 and valid bits 1:0 pass through
 the south row of tiles and bits 127:64 and valid bits 3:2 through the north
 row. Each tile holds one register on its half, so ``byp_out_*`` in cycle
 ``k + 2`` equals ``byp_in_*`` in cycle ``k``. A compute reset clears these
-registers.
+registers. After a compute reset the first bypass word passed is the one on
+``byp_in_*`` in the cycle that follows the fourth ``clk`` edge after ``rst_n``
+rises, and ``byp_out_*`` is zero until it leaves two cycles later.
 
 Latency
 -------
@@ -72,9 +74,10 @@ The egress sample is computed for I and Q separately as::
     y = sat8((x * g + 64) >>> 7)
 
 where ``x`` is the signed 8-bit input, ``g`` is the unsigned Q1.7 gain (0 to
-255, so 128 is a gain of 1.0), ``>>>`` is an arithmetic shift and ``sat8``
-limits the result to -128 to 127. The egress lane is valid when its source
-port was valid. An idle egress lane is never valid.
+255, so 128 is a gain of 1.0) and ``>>>`` is an arithmetic shift. ``sat8``
+limits the result to -127 to 127, so a rounded product of -128 or less leaves
+as -127 (``0x81``). The egress lane is valid when its source port was valid.
+An idle egress lane is never valid.
 
 A sample can be copied to several egress lanes (multicast). Copies are made in
 the tile of the ingress port, so in one slot the lanes of one ingress port can
@@ -94,8 +97,9 @@ reference port (``CONTROL.REF_PORT``, port 0 after reset). When the reference
 port's input carries a valid frame start in a slot other than the one that the
 phase expects, the phase is corrected at once, before that frame reaches the
 switch, so the frame that carried the frame start is switched by the right
-slots from slot 0 on. Samples of the other ports that were already in their
-delay lines are switched by the corrected phase too.
+slots from slot 0 on. Samples of the other ports that were still in their
+delay lines are switched by the corrected phase too. A sample that has left its
+delay line keeps, in every later stage, the slot that the phase gave it there.
 
 Without frame starts the phase runs on by itself, one slot a cycle. After a
 compute reset it starts with the first sample taken as slot 0, so the block
@@ -114,11 +118,11 @@ Delay lines
 -----------
 
 ``DELAY[p]`` sets the extra delay of port ``p`` in cycles, 0 to 255. A new value
-takes effect on the sample that leaves the delay line in the second cycle
-after the compute side performs the write. From then on the port's output is
-its input delayed by the new value, so a change in traffic drops or repeats
-samples of that port but never marks a sample valid that was not a valid
-sample of the port at the stated delay. Samples that were never written since
+takes effect on the sample that leaves the egress port 21 cycles after the
+``clk`` cycle in which the compute side performs the write. From then on the
+port's output is its input delayed by the new value, so a change in traffic
+drops or repeats samples of that port but never marks a sample valid that was
+not a valid sample of the port at the stated delay. Samples that were never written since
 the compute reset leave as not valid with zero data.
 
 Configuration port (``fclk``)
@@ -149,10 +153,15 @@ response, and has no effect, when any of these holds:
 - the address is not in the register map below;
 - the compute domain is in reset, as the slave sees it.
 
+The two ERROR cycles follow the address phase at once.
+
 Every other transfer crosses to the compute domain. The slave holds
 ``hreadyout`` low while it waits, then ends the transfer with OKAY and, for a
-read, the data. A transfer takes about 8 to 12 ``fclk`` cycles. One transfer is
-in flight at a time.
+read, the data. At the rated clocks the data phase of a transfer that crosses
+lasts at most 11 ``fclk`` cycles. A store or SWAP write that meets a swap in
+progress also waits for the swap to end. A transfer that a compute reset meets
+during its wait states ends with the two ERROR cycles after the wait states.
+One transfer is in flight at a time.
 
 Register map
 ------------
@@ -177,7 +186,8 @@ address    name         access  content
                                 0x2000 + 0x20 j + 4 s, for j < 8 and s < SLOTS
 =========  ===========  ======  ======================================================
 
-Writes to ID and to STATUS bit 0 are ignored and end with OKAY.
+Addresses of a slot at or above ``SLOTS`` are not in the map. Writes to ID
+and to STATUS bit 0 are ignored and end with OKAY.
 
 The tile store fields, one word each per slot:
 
@@ -192,8 +202,8 @@ field  name                content
 =====  ==================  ==========================================================
 
 A MIDDLE word holds, in bits [5:0], bit 2k+i for switch ``i`` of stage ``k`` of
-the 4x4 network. Bits 31:20 of the Benes fields, bits 31:6 of MIDDLE words and
-every bit of a slot at or above ``SLOTS`` are reserved.
+the 4x4 network. Bits 31:20 of the Benes fields and bits 31:6 of MIDDLE words
+are reserved.
 
 Maps and the swap
 -----------------
@@ -203,12 +213,12 @@ write the pending bank. The active bank switches the traffic. A compute reset
 clears both banks, which passes no traffic.
 
 A write to SWAP with bit 0 set copies every pending bank into its active bank.
-The copy follows the data: the first frame whose slot 0 reaches the copy stage
-after the write uses the new maps in every stage, slot 0 included, and every
-earlier frame uses the old maps in every stage. No frame is switched by a mix
-of old and new settings. The new maps reach the egress ports between 20 and
-``SLOTS`` + 22 cycles after the compute side performs the write, depending on
-where in the frame the write falls.
+The copy follows the data. The first frame whose slot 0 leaves the egress ports
+20 or more cycles after the compute side performs the write uses the new maps
+in every stage, slot 0 included, and every earlier frame uses the old maps in
+every stage. No frame is switched by a mix of old and new settings. The new
+maps reach the egress ports between 20 and ``SLOTS`` + 19 cycles after the
+write, depending on where in the frame the write falls.
 
 While a swap is in progress ``STATUS.SWAP_BUSY`` reads 1. It is set by the
 SWAP write and cleared when the last stage has taken the new maps, about
@@ -313,6 +323,8 @@ port                   dir    width  meaning
 ``up_lane``            out    136    ingress network outputs to the middle stage,
                                      lane ``j`` in [17j+16:17j] as {valid, sample}
 ``down_lane``          in     136    middle stage outputs to the egress network
+``frame_slot``         in     2      slot of the sample that ``in_data`` carries in
+                                     the next cycle (``SLOT_W`` bits)
 ``frame_sync``         in     1      ``in_data`` carries slot 0 in the next cycle
 ``frame_swap``         in     1      with ``frame_sync``: that frame starts the new maps
 ``cfg_valid``          in     1      store access

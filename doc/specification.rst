@@ -33,13 +33,12 @@ cells (estimate)         about 17,000 per tile and 14,000 in the top's own logic
 =======================  ===========================================================
 
 ``SLOTS`` is a parameter of the package. It sets the frame length, the depth of
-every map and gain store, the width of the slot counters and the value of the ID
-register. The lane rate, the network, the ports and the latency stay the same
-for every value, and only the stores grow. Each slot adds 272 flip-flops to a
-tile (136 bits in each bank) and 96 to the middle stage, which makes ``SLOTS``
-the parameter that moves the size most. The outline below is computed for
-``SLOTS`` = 4, so another value needs a new outline, and at ``SLOTS`` = 8 the
-tile's scan chains reach their limit (see the section on scan).
+every map and gain store, the width of the slot count and of ``frame_slot``, and
+the value of the ID register. The lane rate, the network, the latency and every
+port but the scan ports stay the same for every value, and only the stores
+grow. Each slot adds 272 flip-flops to a tile (136 bits in each bank) and 96 to
+the middle stage, which makes ``SLOTS`` the parameter that moves the size most. The outline below is computed for
+``SLOTS`` = 4, so another value needs a new outline.
 
 Units
 -----
@@ -54,8 +53,9 @@ feeder (4)            top       west strip and      input register, four SRAMs w
                                 SRAM channels       read addressing, D = 0 bypass register, capture
                                                     register, 256-deep flip-flop delay line for valid
                                                     and frame start, alignment check
-frame control         top       spine               reference slot count, ``frame_sync`` and
+frame control         top       spine               reference slot count, ``frame_slot`` and
                                                     ``frame_swap`` to the tiles and the middle stage,
+                                                    ``frame_sync`` to the tiles and the feeders,
                                                     swap sequencing
 configuration         top       slave at the south  AHB-Lite slave on ``fclk``, handshake to the
                                 edge, the rest in   compute domain, control and status registers,
@@ -63,9 +63,11 @@ configuration         top       slave at the south  AHB-Lite slave on ``fclk``, 
 store bus pipeline    top       spine               one register stage out to the tiles and the
                                                     middle stage and one on each read return
 middle stage          top       spine               eight 4 x 4 Benes networks with their map stores
+                                                    and slot lines
 tile (4)              tile      two rows of two     input register, copy stage, ingress and egress
                                                     8 x 8 Benes networks, gain stage, map and gain
-                                                    stores, one bypass register
+                                                    stores, frame shift register, one bypass
+                                                    register
 wrappers              both      with their users    SRAM, clock gate, two-flop synchronizer, reset
                                                     synchronizer
 ====================  ========  ==================  ==================================================
@@ -139,7 +141,12 @@ eight outputs from any input lane of the tile or leaves it idle (COPY field).
 An idle output carries a word that is not valid and is zero.
 
 The gain stage multiplies egress lane ``l`` by its gain for the slot, rounds
-half up and saturates, as the interface section on switching gives.
+half up and saturates to the symmetric range -127 to +127, as the interface
+section on switching gives. We leave out -128 because it has no positive
+counterpart, and a later stage that negates or conjugates the sample would
+overflow on it. For example, a sample of -128 at the gain of 1.0 (``0x80``)
+rounds to -128 and leaves as -127 (``0x81``). A sample of -100 at the gain of
+1.5 (``0xc0``) rounds to -150 and leaves as ``0x81`` too.
 
 Frame timing
 ------------
@@ -150,18 +157,35 @@ cycle before the sample of that slot reaches the stage, so that it is stable
 for the whole cycle in which the stage switches that sample.
 
 The top's frame control keeps the phase. It counts the slot of the reference
-port's sample in that port's input register and corrects the count when the
-register holds a valid frame start. From the count and the reference port's
-delay it raises ``frame_sync`` to every tile and to the middle stage in the
-cycle before ``in_data`` of the tiles carries slot 0. Each tile and the middle
-stage keep their own slot counters, which ``frame_sync`` sets, and derive each
-stage's slot from them by a fixed offset.
+port's sample in that port's input register and corrects the count at once when
+that register holds a valid frame start. In every cycle it registers two
+outputs to the tiles. ``frame_slot`` (``SLOT_W`` bits) is the slot of the
+sample that the tiles' ``in_data`` carries in the next cycle, which is the count
+less the reference port's delay, modulo ``SLOTS``. ``frame_sync`` is high when
+that slot is 0. After a compute reset the first ``frame_sync`` marks the first
+sample taken, and nothing marks a frame start before it. ``frame_swap`` goes out
+with the ``frame_sync`` that a swap request waits for.
+
+The slot of a sample is therefore fixed in the cycle in which it leaves its
+delay line for the tiles, from the corrected phase, and it travels with the
+sample. Each tile walks ``frame_slot``, ``frame_sync`` and ``frame_swap`` down
+one shift register (``swm_tile_frame``) with a tap for each stage, so that each
+stage's select registers load the setting of the slot of the sample that
+reaches the stage in the next cycle. No stage counts slots on its own. The
+middle stage takes ``frame_slot`` and ``frame_swap`` only. Slot 0 reaches the
+inputs of column ``k`` of a middle switch (``k`` = 0 to 2) 8 + ``k`` cycles
+after ``frame_sync``, and each middle switch keeps its own seven-cycle line of
+``frame_slot`` and ``frame_swap`` for its three columns, so its slot nets never
+fan out beyond that switch.
+
+The gain stage's ``out_fstart``, which leaves as ``eg<p>_fstart``, is the walked
+``frame_sync``. It is high only for a slot 0 that the phase gives.
 
 For the reference port at delay ``D``, a sample in its input register in cycle
 ``c`` is on the tiles' ``in_data`` in cycle ``c + 2 + D``. At ``D`` = 0 the frame
-control therefore has one cycle between the input register and ``frame_sync``,
-and the tile has one cycle between ``frame_sync`` and loading slot 0 into its
-copy selects.
+control therefore has one cycle between the input register and ``frame_slot``,
+and the tile has one cycle between ``frame_slot`` and loading the sample's slot
+into its copy selects.
 
 Counted from the ingress port, with a sample on ``ig<p>_data`` in cycle ``k``:
 
@@ -226,27 +250,36 @@ has not swapped yet, and that stage would take it one swap too early.
 Frame phase
 -----------
 
-Frame control keeps one frame phase for the whole block. As the section on frame
-timing gives, it counts the reference port's slots in that port's input register
-and raises ``frame_sync`` from the count and the port's delay, one cycle before
-the tiles' ``in_data`` carries slot 0. The tiles and the middle stage keep their own
-slot counters, which ``frame_sync`` sets, and each stage loads its select
-registers from its own count. The slot count therefore never fans out beyond its
-unit, and no select net reaches beyond one switch.
+Frame control keeps one frame phase for the whole block. Each sample takes its
+slot from the phase as it leaves its delay line, as the section on frame timing
+gives, and keeps it down to the egress port. A correction of the phase
+therefore cuts the frame then in progress short. Samples of every port that are
+still in their delay lines are switched by the corrected phase, a sample already
+past its delay line keeps its slot, and the first ``eg<p>_fstart`` of the
+corrected phase comes with its first slot 0. A stage swaps when the marked
+slot 0 reaches it, so a correction never leaves a frame switched by a mix of
+maps.
 
 We take the frame start at the input register, not where it leaves the delay
-line, because the delayed frame start reaches the tiles too late to switch the frame that it marks. For example, take
-``SLOTS`` = 4, every delay at 0 and a phase that is two slots off when traffic
-starts. The reference port's first frame start is on ``ig0_fstart`` in cycle
-``k`` and in its input register in cycle ``k + 1``, where frame control corrects
-its count. It raises ``frame_sync`` in cycle ``k + 2``, the tiles' ``in_data``
-carries slot 0 in cycle ``k + 3``, and the copy selects load slot 0 at the edge
-that starts cycle ``k + 4``, in time for the first frame. The delayed frame start
-leaves the delay line with its sample in cycle ``k + 3``, so a ``frame_sync``
-derived from it could not come before cycle ``k + 4``, two cycles late. Slot 0 of
-the first frame would then be switched by slot 2's map, and every port, aligned
-or not, would flag an alignment error because its frame start would disagree
-with the old phase.
+line, because the delayed frame start reaches the tiles too late to switch the
+frame that it marks. For example, take ``SLOTS`` = 4, every delay at 0 and a
+phase that is two slots off when traffic starts. The reference port's first
+frame start is on ``ig0_fstart`` in cycle ``k`` and in its input register in
+cycle ``k + 1``, where frame control corrects its count. It raises
+``frame_sync`` in cycle ``k + 2``, the tiles' ``in_data`` carries slot 0 in
+cycle ``k + 3``, and the copy selects load slot 0 at the edge that starts cycle
+``k + 4``, in time for the first frame. The delayed frame start leaves the
+delay line with its sample in cycle ``k + 3``, so a ``frame_sync`` derived from
+it could not come before cycle ``k + 4``, two cycles late. Slot 0 of the first
+frame would then be switched by slot 2's map, and every port, aligned or not,
+would flag an alignment error because its frame start would disagree with the
+old phase.
+
+In the same example the samples on ``in_data`` in cycles ``k + 1`` and
+``k + 2`` have left their delay lines as slots 0 and 1 of the old phase, and
+they keep those slots. The egress ports therefore carry slot 0 in cycle
+``k + 18``, slot 1 in cycle ``k + 19`` and the corrected slot 0 in cycle
+``k + 20``, and ``eg<p>_fstart`` is high in cycles ``k + 18`` and ``k + 20``.
 
 The alignment check itself stays at the delay lines, because that is where the
 ports must agree. Each feeder compares the frame start of every valid sample that
@@ -400,11 +433,12 @@ west       ``in_data``, ``in_valid``, ``byp_in_data``, ``byp_in_valid``
 east       ``out_data``, ``out_valid``, ``out_fstart``, ``byp_out_data``,
            ``byp_out_valid``
 north      ``up_lane`` and ``down_lane`` (lane ``j`` near x = (j + 0.5)/8 of the
-           width), ``frame_sync``, ``frame_swap``, ``cfg_*``, ``clk``,
-           ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+           width), ``frame_slot``, ``frame_sync``, ``frame_swap``, ``cfg_*``,
+           ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``,
+           ``scan_out``
 =========  ==================================================================
 
-The west and east pins stand on Metal3. The north edge carries 370 pins and
+The west and east pins stand on Metal3. The north edge carries 372 pins and
 faces the spine, where every link wire of the top ends, so its pins are spread
 to give those wires room. Link lane ``j`` takes the eighth ``j`` of the edge,
 with its 17 up and 17 down link pins spread over it. Every other group takes
@@ -528,7 +562,7 @@ symbol                  quantity                            estimate before synt
 :math:`r`               die width over height               1.3                          fixed
 :math:`W_S \times H_S`  SRAM at R0                          702.83 x 136.97 um           macro LEF
 :math:`h`               halo around a tile or an SRAM       5 um                         floorplan
-:math:`H_M`             spine height                        260 um (400 um since top-route-1) floorplan
+:math:`H_M`             spine height                        260 um                       floorplan
 :math:`c`               channel between tiles               40 um                        fixed maximum
 :math:`c_S`             SRAM channel on the pin side        40 um                        floorplan
 :math:`s`               west strip                          40 um                        floorplan
@@ -718,24 +752,23 @@ Scan
 
 Every flip-flop is a scan flip-flop, and the chains are stitched after
 synthesis. A chain stays inside one clock domain and holds at most 450
-flip-flops. Each tile has ten chains that start and end at its own scan ports.
-The top adds 17 chains on ``clk`` and one on ``fclk``, and the top's scan ports
-carry all 58 in the order that the interface specification gives.
+flip-flops. Each tile has ten chains (12 at ``SLOTS`` of 7 or 8) that start and
+end at its own scan ports. The top adds 17 chains on ``clk`` and one on
+``fclk``, and the top's scan ports carry all 58 (66 at ``SLOTS`` of 7 or 8) in
+the order that the interface specification gives.
 
 =================  ===========================  ======  =====================
 level and domain   flip-flops, estimate before  chains  per chain
                    synthesis
 =================  ===========================  ======  =====================
 tile at 4 slots    about 3,400                  10      about 340
-tile at 8 slots    about 4,500                  10      about 450
+tile at 8 slots    about 4,500                  12      about 375
 top, ``clk``       about 6,300                  17      about 370
 top, ``fclk``      about 150                    1       about 150
 =================  ===========================  ======  =====================
 
 The estimates are counted from the units' contents, and the synthesis run of
-each level replaces them. At ``SLOTS`` = 8 the tile comes to the limit of 450 per
-chain with no margin left, and any growth would need more chains than the tile's
-ports have.
+each level replaces them.
 
 Clock gates are ``sg13g2_slgcp_1`` cells behind the clock-gate wrapper, with the
 test enable driven by ``scan_en``, so every gated register shifts. In test mode
@@ -788,36 +821,16 @@ and no register is more than 96.6 um from a cluster (96.6 um in the feeders
 and 88.8 um in the middle stage). The figures come from the floorplan check
 on the placements of the release 1.2 candidate (``runs/runs.rst``).
 
-Symmetric saturation (metal-only ECO)
--------------------------------------
+Release 1.3's metal-only ECO
+----------------------------
 
-Release 1.3 changes the gain stage's saturation to the symmetric range
--127 to +127, as a metal-only ECO on the tiles of release 1.2. A rounded
-product of -128 or less now leaves the block as -127 (``0x81``), because
--128 has no positive counterpart and a later stage that negates or
-conjugates the sample would overflow. For example, a sample of -128 at the
-gain of 1.0 (``0x80``) rounds to -128 and used to leave as ``0x80``; it now
-leaves as ``0x81``. A sample of -100 at the gain of 1.5 (``0xc0``) rounds
-to -150 and leaves as ``0x81`` too, where it used to be ``0x80``. Every
-other output, the rounding half up, the pipeline, the latency of 20 cycles
-beyond the programmed delay and the throughput of 32 samples per cycle stay
-as they are.
-
-The released output register loads ``0x80`` exactly when the rounded
-product is -128 or less, so only bit 0 of each lane's I and Q register
-changes: it loads D0 | (D == ``0x80``), from that register's own D nets.
-That takes seven two-input gates a register, 112 in a tile, built from the
-tile's spare cells. The ECO script connects the spares on the released
-routed tile and routes only their nets, with every other wire held as it
-was, so no cell moves and no base layer changes. Spares whose output pin
-lies under another net's Metal2 cannot be reached without moving that wire
-and are not used. The top's own layout is unchanged, and its GDS takes the
-ECO'd tile's GDS, whose abstract equals the released one.
-
-The RTL, bench, model and case changes are patches in ``eco/`` that make
-applies to a copy, so ``make`` still builds release 1.2 unchanged. Each
-level has a sign-off configuration of its own for the ECO, with the same
-limits and a ``[frozen]`` table against the released database.
+Release 1.3 took the symmetric range as a metal-only ECO on the routed tiles of
+release 1.2. Bit 0 of each lane's I and Q output register there loads
+D0 | (D == ``0x80``) through seven two-input gates built from the tile's spare
+cells, 112 in a tile, and only the new nets are routed. The present layouts are
+built from RTL that saturates symmetrically, so they need no ECO. The ECO's
+scripts, patches and sign-off configurations stay in ``eco/``, outside the build
+and CI, and run at commit 85c78a0, the commit of release 1.3.
 
 Targets
 -------
@@ -888,16 +901,26 @@ ahb                every register and reserved bit, IDLE and BUSY      read data
                    addresses, back-to-back transfers
 align              aligned and misaligned ports, the reference port    the first frame switched from its slot 0,
                    changed in traffic, every delay at 0 with the       ``ALIGN_ERR`` set on misaligned ports only,
-                   phase two slots off when traffic starts, a clear    a bit set and cleared in one cycle stays set
-                   in the cycle of a new error
+                   phase two slots off when traffic starts, a clear    a bit set and cleared in one cycle stays set,
+                   in the cycle of a new error, then phase             and after each correction every egress lane
+                   corrections at a reference delay that is not a      and ``eg<p>_fstart`` in each cycle up to and
+                   multiple of ``SLOTS``, with the other ports'        at the corrected slot 0 (slot of the sample
+                   frames still in their delay lines                   as it left its delay line)
 gain               gains 0, 1, 127, 128 and 255 against samples -128,  rounding half up and saturation, bit-exact
                    -1, 0 and 127, and random pairs
 reset_phase        compute resets from a state with maps and traffic,  egress frame starts every ``SLOTS`` cycles
-                   then traffic without frame starts                   from the first sample taken after the reset
+                   then traffic without frame starts, then compute     from the first sample taken after the reset,
+                   resets alone and with the fabric reset, idle and    and ``eg<p>_fstart`` low in every cycle before
+                   in traffic                                          that sample leaves
 workload           all 32 lanes valid for many frames with every       ``FIGURE samples_per_cycle`` and
                    sub-channel switched, swaps included                ``FIGURE latency_cycles``, and the activity
                                                                        for power
 =================  ==================================================  ===============================================
+
+The bench runs at the package's ``SLOTS`` = 4. ``make bench-slots`` runs its two
+frame-phase parts (``+test=phase_start`` and ``+test=phase_correct``) on copies of
+the sources at ``SLOTS`` = 2, 3, 5, 6, 7 and 8. The other runs load cases that the
+model writes for four slots, so they are not run there.
 
 The tile has no testbench of its own. It is tested where it stands in the top's
 testbench, every copy included, and one copy's instance gives its power. The
