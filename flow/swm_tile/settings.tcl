@@ -1,10 +1,12 @@
 # Tile settings by stage
 
 # Floorplan
-# The core holds the scan netlist at 52% utilization. Height over width
-# follows the tile slots of the top floorplan (about 790 x 940 um); the pins
-# alone would allow anything from about 0.5 to 2.
-set utilization 0.52
+# The core holds the scan netlist at 52.2% utilization, inside the outline's
+# 52 +/- 1%. At 52.0% the present cell area (334,922 um2) gave a die of
+# 669,274 um2, over the specification's 667,000. Height over width follows the
+# tile slots of the top floorplan (about 790 x 940 um); the pins alone would
+# allow anything from about 0.5 to 2.
+set utilization 0.522
 set aspect 1.19
 
 # Routing
