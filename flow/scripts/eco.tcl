@@ -264,6 +264,67 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
   global_connect
   puts "eco: $split_drivers clock driver copies added for the fanout limit"
 
+  # Drivers that repair_design leaves over a limit
+  # On extracted wires a few nets stay over their slew or capacitance limit
+  # after repair_design, round after round (in top-fp-2 a 1,200 um net behind
+  # an o21ai_1 in the reset bypass, and a buf_2 into a tile's in_valid). Each
+  # such net's driver takes the next drive strength of its cell. Where the kit
+  # has none, a buffer beside the driver takes over the net's loads.
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set over_report [sta::redirect_string_end]
+  set over_drivers [dict create]
+  foreach line [split $over_report "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $line -> pin_name]} continue
+    foreach net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]] {
+      foreach pin [get_pins -of_objects $net] {
+        if {[get_property $pin direction] eq "output"} {
+          dict set over_drivers [get_full_name $pin] [get_full_name $net]
+        }
+      }
+    }
+  }
+  set resized_drivers 0
+  set drive_buffers 0
+  dict for {driver net_name} $over_drivers {
+    set inst [$block findInst [file dirname $driver]]
+    if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} {
+      puts "eco: no drive repair for $driver, which is not a standard cell"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set stronger {}
+    if {[regexp {^(.*_)(\d+)$} $master -> base strength]} {
+      foreach cell [get_lib_cells -quiet */${base}*] {
+        set name [get_name $cell]
+        if {[regexp "^${base}(\\d+)\$" $name -> size] && $size > $strength && $name ni $dont_use_cells
+            && ($stronger eq {} || $size < [lindex $stronger 1])} {
+          set stronger [list $name $size]
+        }
+      }
+    }
+    if {$stronger ne {}} {
+      replace_cell [$inst getName] [lindex $stronger 0]
+      puts "eco: $driver over a limit, [$inst getName] $master resized to [lindex $stronger 0]"
+      incr resized_drivers
+      continue
+    }
+    set loads {}
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+      if {[get_property $pin direction] eq "input"} {
+        lappend loads [get_full_name $pin]
+      }
+    }
+    lassign [$inst getLocation] x y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $eco_drive_buffer -net $net_name -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_drive_$drive_buffers -net_name eco_drive_net_$drive_buffers
+    puts "eco: $driver over a limit, $eco_drive_buffer eco_drive_$drive_buffers takes its [llength $loads] loads"
+    incr drive_buffers
+  }
+  puts "eco: $resized_drivers drivers resized and $drive_buffers buffers added for nets over a limit"
+
   # Setup with the straps held, hold with them free
   hold_test_straps 1
   repair_timing -setup -setup_margin $eco_setup_margin -verbose

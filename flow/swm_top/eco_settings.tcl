@@ -25,6 +25,9 @@ set eco_cap_margin 20
 # The kit's fanout limit binds the clock tree too
 set clock_max_fanout 8
 
+# A net whose driver has no stronger size is driven by this buffer instead
+set eco_drive_buffer sg13g2_buf_4
+
 # Remaining hold misses
 set eco_delay_cell sg13g2_dlygate4sd1_1
 set eco_delay_setup_slack 1.0
