@@ -191,11 +191,16 @@ else
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/eco.log $$< -- cp $$< $$@
 endif
 
-# The database, DEF and netlist of the final stage are written together
+# The database, DEF and netlist of the final stage are written together. A
+# level with last changes of its own brings its own final stage, which routes
+# them with its global and detailed route settings.
+FINAL_SCRIPT_$(1) = $(firstword $(wildcard flow/$(1)/final.tcl) flow/scripts/final.tcl)
+FINAL_INPUTS_$(1) = $(if $(wildcard flow/$(1)/final.tcl),flow/scripts/final.tcl $(wildcard flow/$(1)/grt_settings.tcl flow/$(1)/route_settings.tcl))
+
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/eco.odb FORCE
-	@$(STAGE) $$@ $(BUILD)/$(1)/logs/final.log $$< $$(STAGE_TCL_$(1)) flow/scripts/final.tcl \
+	@$(STAGE) $$@ $(BUILD)/$(1)/logs/final.log $$< $$(STAGE_TCL_$(1)) $$(FINAL_SCRIPT_$(1)) $$(FINAL_INPUTS_$(1)) \
 	  flow/scripts/open_nets.tcl flow/scripts/annotation_check.tcl $(PLATFORM_DIR)/rcx_patterns.rules -- \
-	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) flow/scripts/final.tcl
+	  env $$(STAGE_ENV_$(1)) $(call openroad_run,$(1)) $$(FINAL_SCRIPT_$(1))
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb FORCE
 	@$(STAGE) $$@ $(BUILD)/$(1)/logs/gds.log $$< $(BUILD)/$(1)/final.def flow/scripts/stream.py \
