@@ -19,18 +19,18 @@ Outline and layers
 .. generated outline
 
 The die is 2,968.80 x 2,290.68 um (6.80 mm2) and the core
-runs from (7.68, 7.56) to (2961.12, 2283.12) um (layout of top-eco-18, commit 582cb1c).
+runs from (7.68, 7.56) to (2961.12, 2283.12) um (layout of top-fp-4, commit 2c50edd).
 The tiles and SRAMs are placed as follows, with corners in um from the die's
 lower left:
 
 =========================  ===========  ==================  ==================
 block                      orientation  lower left          upper right
 =========================  ===========  ==================  ==================
-``u_tile0``                R0           (1373.28, 60.48)    (2119.68, 952.56)
-``u_tile1``                R0           (2159.52, 60.48)    (2905.92, 952.56)
-``u_tile2``                MX           (1373.28, 1379.70)  (2119.68, 2271.78)
-``u_tile3``                MX           (2159.52, 1379.70)  (2905.92, 2271.78)
-16 SRAMs (8 MXR90, 8 R90)               (133.44, 7.56)      (1237.13, 2283.12)
+``u_tile0``                R0           (1371.36, 60.48)    (2118.72, 952.56)
+``u_tile1``                R0           (2158.56, 60.48)    (2905.92, 952.56)
+``u_tile2``                MX           (1371.36, 1379.70)  (2118.72, 2271.78)
+``u_tile3``                MX           (2158.56, 1379.70)  (2905.92, 2271.78)
+16 SRAMs (8 MXR90, 8 R90)               (132.96, 7.56)      (1235.69, 2283.12)
 =========================  ===========  ==================  ==================
 
 .. end of generated outline
@@ -42,16 +42,16 @@ The SRAMs block Metal1 to Metal4 over their whole outline.
 
 .. generated layers
 
-Signal wire length by layer in mm, from sign-off's routing check in top-so-13 and tile-so-11:
+Signal wire length by layer in mm, from sign-off's routing check in top-so-16 and tile-so-13:
 
 =========  =======  =========
 layer          top  each tile
 =========  =======  =========
 Metal1         0.0        0.0
-Metal2     1,104.4      333.2
-Metal3     1,303.0      464.4
-Metal4       849.6      272.9
-Metal5     1,858.6        0.0
+Metal2     1,104.7      333.2
+Metal3     1,320.0      458.2
+Metal4       792.5      267.5
+Metal5     1,831.9        0.0
 TopMetal1      0.0        0.0
 TopMetal2      0.0        0.0
 =========  =======  =========
@@ -88,26 +88,26 @@ west   ``ig3_fstart``        1  input      Metal3    1596.00  1596.00
 west   ``ig2_data``        128  input      Metal3    1599.36  2041.20
 west   ``ig2_valid``         1  input      Metal3    2044.56  2044.56
 west   ``ig2_fstart``        1  input      Metal3    2047.92  2047.92
-south  ``scan_in``          58  input      Metal2    1238.40  2959.20
-south  ``scan_out``         58  output     Metal2    1241.76  2960.16
-south  ``fclk``              1  input      Metal2    1383.36  1383.36
-south  ``frst_n``            1  input      Metal2    1390.56  1390.56
-south  ``hsel``              1  input      Metal2    1398.24  1398.24
-south  ``haddr``            16  input      Metal2    1405.92  1518.72
-south  ``htrans``            2  input      Metal2    1525.92  1533.60
-south  ``hwrite``            1  input      Metal2    1541.28  1541.28
-south  ``hsize``             3  input      Metal2    1548.48  1563.84
-south  ``hburst``            3  input      Metal2    1571.04  1585.92
-south  ``hprot``             4  input      Metal2    1593.60  1616.16
-south  ``hwdata``           32  input      Metal2    1623.84  1856.64
-south  ``hready``            1  input      Metal2    1864.32  1864.32
-south  ``hreadyout``         1  output     Metal2    1871.52  1871.52
-south  ``hrdata``           32  output     Metal2    1879.20  2112.00
-south  ``hresp``             1  output     Metal2    2119.68  2119.68
-south  ``rst_n``             1  input      Metal2    2135.04  2135.04
-south  ``clk``               1  input      Metal2    2139.84  2139.84
-south  ``test_mode``         1  input      Metal2    2159.52  2159.52
-south  ``scan_en``           1  input      Metal2    2179.68  2179.68
+south  ``scan_in``          58  input      Metal2    1236.96  2959.20
+south  ``scan_out``         58  output     Metal2    1240.32  2960.16
+south  ``fclk``              1  input      Metal2    1381.44  1381.44
+south  ``frst_n``            1  input      Metal2    1389.12  1389.12
+south  ``hsel``              1  input      Metal2    1396.32  1396.32
+south  ``haddr``            16  input      Metal2    1404.00  1516.80
+south  ``htrans``            2  input      Metal2    1524.48  1531.68
+south  ``hwrite``            1  input      Metal2    1539.36  1539.36
+south  ``hsize``             3  input      Metal2    1547.04  1561.92
+south  ``hburst``            3  input      Metal2    1569.60  1584.48
+south  ``hprot``             4  input      Metal2    1592.16  1614.72
+south  ``hwdata``           32  input      Metal2    1621.92  1855.20
+south  ``hready``            1  input      Metal2    1862.88  1862.88
+south  ``hreadyout``         1  output     Metal2    1870.56  1870.56
+south  ``hrdata``           32  output     Metal2    1877.76  2111.04
+south  ``hresp``             1  output     Metal2    2118.72  2118.72
+south  ``rst_n``             1  input      Metal2    2133.60  2133.60
+south  ``clk``               1  input      Metal2    2138.88  2138.88
+south  ``test_mode``         1  input      Metal2    2158.56  2158.56
+south  ``scan_en``           1  input      Metal2    2178.72  2178.72
 east   ``byp_out_data``    128  output     Metal3     105.00  2227.68
 east   ``byp_out_valid``     4  output     Metal3     259.14  2073.54
 east   ``eg0_data``        128  output     Metal3     506.52   905.10
@@ -147,19 +147,19 @@ much later than the pin.
 
 The arrival of the rising edge at each clock pin, midway between its early
 and late times, from flat timing of the final netlists with sign-off's
-parasitics of top-eco-18, commit 582cb1c, in ns from the clock port:
+parasitics of top-fp-4, commit 2c50edd, in ns from the clock port:
 
 ========  ======  ===============  =====  ========  =====  ======
 clock     corner  sinks             pins  earliest   mean  latest
 ========  ======  ===============  =====  ========  =====  ======
-``clk``   slow    top registers     6212     2.564  2.682   2.953
-``clk``   slow    tile registers   13464     2.668  2.823   2.950
-``clk``   slow    SRAM clock pins     32     2.376  2.398   2.439
-``clk``   fast    top registers     6212     1.114  1.190   1.349
-``clk``   fast    tile registers   13464     1.188  1.251   1.309
-``clk``   fast    SRAM clock pins     32     1.043  1.073   1.132
-``fclk``  slow    top registers       85     0.748  0.761   0.774
-``fclk``  fast    top registers       85     0.329  0.334   0.339
+``clk``   slow    top registers     6179     2.352  2.448   2.674
+``clk``   slow    tile registers   13484     2.460  2.632   2.733
+``clk``   slow    SRAM clock pins     32     2.143  2.186   2.234
+``clk``   fast    top registers     6179     1.024  1.081   1.165
+``clk``   fast    tile registers   13484     1.090  1.160   1.204
+``clk``   fast    SRAM clock pins     32     0.960  0.982   1.018
+``fclk``  slow    top registers       85     0.750  0.761   0.779
+``fclk``  fast    top registers       85     0.330  0.334   0.339
 ========  ======  ===============  =====  ========  =====  ======
 
 .. end of generated insertion
@@ -192,14 +192,14 @@ table gives that register and the mean, in ns from the clock pin:
 
 .. generated references
 
-=====  ========  ========================================================  =====  =====  =====
-mode   clock     reference register clock pin                               slow    typ   fast
-=====  ========  ========================================================  =====  =====  =====
-func   ``clk``   ``g_feeder[1].u_feeder.bypass_data[92]$_DFF_PN0_/CLK``    2.682  1.721  1.190
-func   ``fclk``  ``u_config.u_slave.u_fabric_reset.stage1$_DFF_PN0_/CLK``  0.761  0.485  0.334
-shift  ``clk``   ``g_feeder[1].u_feeder.bypass_data[92]$_DFF_PN0_/CLK``    2.682  1.721  1.190
-shift  ``fclk``  ``u_config.u_slave.u_fabric_reset.stage1$_DFF_PN0_/CLK``  0.761  0.485  0.334
-=====  ========  ========================================================  =====  =====  =====
+=====  ========  =======================================================================================  =====  =====  =====
+mode   clock     reference register clock pin                                                              slow    typ   fast
+=====  ========  =======================================================================================  =====  =====  =====
+func   ``clk``   ``u_middle.g_switch[1].u_switch.g_stage[0].u_store.g_pending[3].word[0]$_DFF_PN0_/CLK``  2.448  1.568  1.081
+func   ``fclk``  ``u_config.u_slave.request_wdata[4]$_DFFE_PP_/CLK``                                      0.761  0.485  0.334
+shift  ``clk``   ``u_middle.g_switch[1].u_switch.g_stage[0].u_store.g_pending[3].word[0]$_DFF_PN0_/CLK``  2.448  1.568  1.081
+shift  ``fclk``  ``u_config.u_slave.request_wdata[4]$_DFFE_PP_/CLK``                                      0.761  0.485  0.334
+=====  ========  =======================================================================================  =====  =====  =====
 
 .. end of generated references
 
@@ -276,10 +276,10 @@ The 3% static drop per rail is shared out as 1.5% in each level, since
 the drops of the tile and the top add:
 
 ===  ===============  =====  ================  =====  =====
-net  top, top-so-13   share  tile, tile-so-11  share  sum
+net  top, top-so-16   share  tile, tile-so-13  share  sum
 ===  ===============  =====  ================  =====  =====
-VDD  0.89% (10.7 mV)  1.5%   0.07% (0.87 mV)   1.5%   0.96%
-VSS  0.91% (10.9 mV)  1.5%   0.07% (0.887 mV)  1.5%   0.98%
+VDD  0.88% (10.6 mV)  1.5%   0.07% (0.794 mV)  1.5%   0.95%
+VSS  0.90% (10.7 mV)  1.5%   0.07% (0.848 mV)  1.5%   0.97%
 ===  ===============  =====  ================  =====  =====
 
 .. end of generated grid
@@ -288,17 +288,17 @@ The chip's own drop must be budgeted on top of these figures.
 
 .. generated power
 
-Sign-off's power in top-so-13, from the testbench's sustained workload
+Sign-off's power in top-so-16, from the testbench's sustained workload
 (``test=workload,seed=11``) in func mode at the ``typ_1p20V_25C`` corner. Each tile is
-counted at the power of its own run (tile-so-11):
+counted at the power of its own run (tile-so-13):
 
 ================  ==========
 part              power (mW)
 ================  ==========
-top's own cells         96.3
+top's own cells         93.0
 16 SRAMs               105.9
-4 tiles                143.1
-total, top-so-13       345.3
+4 tiles                142.4
+total, top-so-16       341.2
 ================  ==========
 
 .. end of generated power
@@ -367,15 +367,15 @@ tile boundary, for each tile, direction and check, must agree within
 
 .. generated model
 
-From ``make model-timing`` on the views of top-eco-18, commit 582cb1c:
+From ``make model-timing`` on the views of top-fp-4, commit 2c50edd:
 
 ============  =========  ========  ==============  ==============
 mode, corner  top setup  top hold  worst boundary  within margins
 ============  =========  ========  ==============  ==============
-func, slow        0.000     0.000          -0.022  pass
-func, fast        0.001     0.000          -0.009  pass
-shift, slow      -0.002     0.000           0.016  pass
-shift, fast       0.001     0.000          -0.009  pass
+func, slow        0.000     0.000           0.020  pass
+func, fast       -0.001     0.000           0.006  pass
+shift, slow      -0.001     0.000           0.022  pass
+shift, fast       0.001     0.000           0.007  pass
 ============  =========  ========  ==============  ==============
 
 .. end of generated model

@@ -641,18 +641,19 @@ tiles 1 and 3            2,159.52
 The macro rows stand at y = 7.56, 793.92 and 1,580.29 um.
 
 The floorplan check judges the top's utilization as the calculation counts
-it. The scan netlist's own cells, 584,273 um\ :sup:`2` when worked out from
+it. The scan netlist's own cells, 578,979 um\ :sup:`2` when worked out from
 the synthesized netlist as the floorplan stage does it, stand over the die
 less four tile footprints with 10 um halos and 16 SRAM footprints with 40 um
-halos, 1,286,888 um\ :sup:`2`. That is 45.4 %, within one point of 46 %,
-just as the tile's 52.7 % is within one point of 52 %. The scan netlist
+halos, 1,283,386 um\ :sup:`2`. That is 45.1 %, within one point of 46 %,
+just as the tile's 52.9 % is within one point of 52 %. The scan netlist
 counts one tie cell for each constant pin, as synthesis leaves them, and the
 floorplan then merges the SRAMs' ties to at most eight pins each, so the
-floorplan database itself holds 558,610 um\ :sup:`2` (43.4 % of the same
-area). The check prints that figure as well.
+floorplan database itself holds 553,316 um\ :sup:`2` (43.1 % of the same
+area). The check prints that figure as well. These figures are those of
+tile-fp-2 and top-fp-3.
 
 The density over the keep-outs that the floorplan actually places is much
-lower, 29.4 % at floorplan and about 34 % once placed, and the check prints it
+lower, 29.2 % at floorplan and about 34 % once placed, and the check prints it
 with no limit. The reason is that the calculation keeps 40 um clear all round
 every SRAM, while the floorplan keeps 30 um on its pin side, 20 um at its ends
 and 10 um behind each back-to-back pair, so about 612,000 um\ :sup:`2` more
@@ -693,7 +694,7 @@ short of the north edge. There the core itself stops five rows (18.9 um)
 short of the edge instead of two, and a hard placement blockage keeps its top
 row free of cells, so the first 22.68 um behind the link pins hold only wires.
 The three rows that the core gives up raise the tile's utilization at
-floorplan from 52.0 % to 52.7 %. The tile's abstract blocks Metal2 to Metal4
+floorplan from 52.2 % to 52.9 %. The tile's abstract blocks Metal2 to Metal4
 over the band above the strap ends only where the tile's own wires lie, so
 the top's router can finish its link wires inside it.
 
@@ -801,11 +802,11 @@ middle stage.
 =======  =========  ===========================================  ========  ==========  ===========
 level    grid       cluster mixes                                clusters  spares      ties
 =======  =========  ===========================================  ========  ==========  ===========
-tile     7 x 8,     inv, buf, nand2, nor2, a21oi, mux2;          62        388         124
+tile     7 x 8,     inv, buf, nand2, nor2, a21oi, mux2;          60        375         120
          104 um     nand2, nor2, and2, or2, o21ai, xor2; a scan
                     flip-flop in every other cluster of the
                     first mix
-top      23 x 18,   inv, nand2, nor2, a21oi; buf, nand2, and2,   151       617         164
+top      23 x 18,   inv, nand2, nor2, a21oi; buf, nand2, and2,   148       605         161
          128 um     o21ai; inv, nor2, or2, mux2; nand2, nor2,
                     xor2, inv; a scan flip-flop in every third
                     cluster of the first mix
@@ -814,12 +815,12 @@ top      23 x 18,   inv, nand2, nor2, a21oi; buf, nand2, and2,   151       617  
 The squares that hold the gain stage's output registers get a second
 cluster at the centre of those registers, because a change of rounding or
 saturation lands there: a one-bit change in all 16 output registers took 112
-gates in a trial. In the tile, 388 spares are 1.97 % of its 19,722 logic
-cells, and no register is more than 74.5 um from a cluster (74.2 um in the
-gain stage). In the top, 617 spares are 2.01 % of its 30,727 logic cells,
-and no register is more than 96.6 um from a cluster (96.6 um in the feeders
-and 88.8 um in the middle stage). The figures come from the floorplan check
-on the placements of the release 1.2 candidate (``runs/runs.rst``).
+gates in a trial. In the tile, 375 spares are 1.87 % of its 20,105 logic
+cells, and no register is more than 74.3 um from a cluster (74.2 um in the
+gain stage). In the top, 605 spares are 2.00 % of its 30,202 logic cells,
+and no register is more than 93.3 um from a cluster (93.3 um in the feeders
+and 89.9 um in the middle stage). The figures come from the floorplan check
+on the placements of tile-fp-2 and top-fp-3 (``runs/runs.rst``).
 
 Release 1.3's metal-only ECO
 ----------------------------

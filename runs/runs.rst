@@ -150,6 +150,25 @@ tile-rel-3      tile      release, PASS    +0.361     0        +0.078  0        
 top-rel-3       top       release, PASS    +0.265     0        +0.005  0         0    770,770  5860951
 eco-tile-rel-1  tile ECO  release, PASS    +0.361     0        +0.078  0         0    393,514  5860951
 eco-top-rel-1   top ECO   release, PASS    +0.265     0        +0.005  0         0    770,770  5860951
+bench-rtl-1     top       bench            n/a        n/a      n/a     n/a       n/a  n/a      f94674a
+tb-so-6         top       bench, FAIL      n/a        n/a      n/a     n/a       n/a  n/a      a8a9dee
+tb-so-7         top       bench            n/a        n/a      n/a     n/a       n/a  n/a      a8a9dee
+tb-so-8         tile      bench            n/a        n/a      n/a     n/a       n/a  n/a      a8a9dee
+bench-slots-1   top       bench, 2 to 8    n/a        n/a      n/a     n/a       n/a  n/a      a8a9dee
+tile-fp-1       tile      GDS              +0.229     0        +0.096  0         0    n/a      f94674a
+tile-so-12      tile      sign-off, FAIL   +0.330     0        +0.084  0         0    398,910  f94674a
+top-fp-1        top       stopped          +0.303     0        +0.048  0         n/a  n/a      eb3ca28
+top-fn-1        top       function         n/a        n/a      n/a     n/a       n/a  n/a      6a3ff53
+tile-fp-2       tile      GDS              +0.069     0        +0.089  0         0    n/a      3d11c36
+tile-so-13      tile      sign-off, PASS   +0.393     0        +0.091  0         0    396,650  3d11c36
+top-fp-2        top       GDS              +0.090     0        +0.028  0         0    756,300  3d11c36
+top-so-14       top       sign-off, FAIL   +0.090     0        +0.028  0         0    756,300  3d11c36
+top-fp-3        top       GDS              +0.081     0        +0.029  0         0    756,302  340180d
+top-so-15       top       sign-off, PASS   +0.126     0        +0.029  0         0    756,302  340180d
+checks-1        both      checks, FAIL     +0.126     0        +0.029  0         0    756,302  340180d
+top-fp-4        top       GDS              +0.081     0        +0.029  0         0    756,307  2c50edd
+top-so-16       top       sign-off, PASS   +0.127     0        +0.028  0         0    756,307  2c50edd
+checks-2        both      checks, PASS     +0.127     0        +0.028  0         0    756,307  2c50edd
 ==============  ========  ===============  =========  =======  ======  ========  ===  =======  =======
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -401,6 +420,26 @@ ECO's set, and eco-model-timing-2 is model timing on it. tile-rel-3,
 top-rel-3, eco-tile-rel-1 and eco-top-rel-1 are ``signoff run --release``
 on the four configurations, on the build of the main tree.
 
+bench-rtl-1 is the bench on the mended frame phase before its new parts
+were written. tb-so-6 is the bench with the frame-phase parts on release 1.3's
+RTL, where reset_phase and align fail, and tb-so-7 and tb-so-8 the same bench
+on the mended RTL at both levels. bench-slots-1 is ``make bench-slots``. The
+GDS rows of tile-fp-1 and tile-fp-2 give the flow's global-route figures.
+tile-fp-1 failed only the die-area goal in tile-so-12. top-fp-1 was a first
+top on tile-fp-1, stopped in its ECO stage once tile-fp-2 replaced that tile;
+its columns are the ECO stage's first extraction. top-fn-1 is the top's
+function groups (lock, design, bench, coverage, mutants). top-fp-2 is the
+top on tile-fp-2; its GDS columns are the ECO stage's last extraction, and
+top-so-14 failed the electrical check on two nets over their slew and
+capacitance limits (and the record check on the moved figures). top-fp-3
+is the same route with the ECO stage that resizes or buffers such drivers,
+and top-so-15 gave SIGNOFF PASS on it. checks-1 is every own check of make
+signoff on top-fp-3 with each bad input: all passed but antenna-strict, with
+one net at a ratio of 227.4. top-fp-4 adds the final stage's diode for that
+net, top-so-16 is its whole sign-off with ``--record`` (SIGNOFF PASS, 30
+checks), and checks-2 is every own check again, all passing. The record of
+these runs is ``frame_phase.rst``.
+
 Records
 -------
 
@@ -422,4 +461,5 @@ Records
 - ``top_traces.rst``: the clock spread's rise and the ECO stage's hold reading in release 1.1, and their fixes
 - ``tile_eco.rst``: the metal-only ECO of the symmetric saturation on the tile's spare cells, and the sign-off of both levels with it
 - ``top_clock_spread.rst``: the tree stage's clock estimate, the ECO stage's balance on extracted wires and the diodes that closed the stricter antenna deck, for release 1.2
+- ``frame_phase.rst``: the frame phase's early egress frame starts and old slot count, their fix, the bench parts that show them and the layouts of both levels again
 - ``top_antenna_strict.rst``: the kit's antenna deck made stricter on the top's GDS of top-route-5, top-eco-7, top-eco-11, top-eco-12 and top-eco-13, and the diodes that made it pass

@@ -38,19 +38,19 @@ swm_top,bench_latency_cycles,20
 swm_top,bench_samples_per_cycle,32
 swm_top,bench_workload_end_ns,44861
 swm_top,bench_workload_start_ns,15773
-swm_top,cell_area_um2,770772
+swm_top,cell_area_um2,756307
 swm_top,core_area_um2,6.72073e+06
 swm_top,die_area_um2,6.80057e+06
 swm_top,excepted_endpoints,324
 swm_top,exceptions,12
-swm_top,hold_slack_ns,0.004759
+swm_top,hold_slack_ns,0.0283
 swm_top,max_delays_ns,47.272
 swm_top,period_ns,7.272
-swm_top,power_mw,345.292
-swm_top,setup_slack_ns,0.26512
-swm_top,synth_cells,24246
-swm_top,timed_endpoints,39814
-swm_top,wire_length_um,5.11553e+06
+swm_top,power_mw,341.218
+swm_top,setup_slack_ns,0.127295
+swm_top,synth_cells,23705
+swm_top,timed_endpoints,39665
+swm_top,wire_length_um,5.04918e+06
 swm_top-eco,bench_cycles,6448
 swm_top-eco,bench_latency_cycles,20
 swm_top-eco,bench_samples_per_cycle,32
