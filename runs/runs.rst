@@ -169,6 +169,10 @@ checks-1        both      checks, FAIL     +0.126     0        +0.029  0        
 top-fp-4        top       GDS              +0.081     0        +0.029  0         0    756,307  2c50edd
 top-so-16       top       sign-off, PASS   +0.127     0        +0.028  0         0    756,307  2c50edd
 checks-2        both      checks, PASS     +0.127     0        +0.028  0         0    756,307  2c50edd
+ci-f9cff23      both      CI, 9 of 9       n/a        n/a      n/a     n/a       n/a  n/a      f9cff23
+tile-rel-4      tile      release, PASS    +0.393     0        +0.091  0         0    396,650  f9cff23
+top-rel-4       top       release, PASS    +0.127     0        +0.028  0         0    756,307  f9cff23
+tile-so-14      tile      sign-off, PASS   +0.393     0        +0.091  0         0    396,650  f9cff23
 ==============  ========  ===============  =========  =======  ======  ========  ===  =======  =======
 
 tile-place-1 and tile-place-2 are from before the clock tree, with ideal
@@ -437,8 +441,11 @@ and top-so-15 gave SIGNOFF PASS on it. checks-1 is every own check of make
 signoff on top-fp-3 with each bad input: all passed but antenna-strict, with
 one net at a ratio of 227.4. top-fp-4 adds the final stage's diode for that
 net, top-so-16 is its whole sign-off with ``--record`` (SIGNOFF PASS, 30
-checks), and checks-2 is every own check again, all passing. The record of
-these runs is ``frame_phase.rst``.
+checks), and checks-2 is every own check again, all passing. ci-f9cff23 is
+``.ci/run`` in a fresh clone. tile-rel-4 and top-rel-4 are ``signoff run
+--release`` on both levels (SIGNOFF PASS, 30 and 31 checks), and tile-so-14
+is the tile's whole sign-off with ``--record``, so that ``signoff.csv`` holds
+the new tile's figures too. The record of these runs is ``frame_phase.rst``.
 
 Records
 -------

@@ -4,18 +4,18 @@ swm_tile,bench_latency_cycles,20
 swm_tile,bench_samples_per_cycle,32
 swm_tile,bench_workload_end_ns,44861
 swm_tile,bench_workload_start_ns,15773
-swm_tile,cell_area_um2,393514
-swm_tile,core_area_um2,632803
-swm_tile,die_area_um2,665849
+swm_tile,cell_area_um2,396648
+swm_tile,core_area_um2,633634
+swm_tile,die_area_um2,666705
 swm_tile,excepted_endpoints,0
 swm_tile,exceptions,4
-swm_tile,hold_slack_ns,0.078156
+swm_tile,hold_slack_ns,0.09105
 swm_tile,period_ns,7.272
-swm_tile,power_mw,35.7763
-swm_tile,setup_slack_ns,0.360917
-swm_tile,synth_cells,17622
-swm_tile,timed_endpoints,17642
-swm_tile,wire_length_um,1.07042e+06
+swm_tile,power_mw,35.5923
+swm_tile,setup_slack_ns,0.393397
+swm_tile,synth_cells,17924
+swm_tile,timed_endpoints,17672
+swm_tile,wire_length_um,1.05887e+06
 swm_tile-eco,bench_cycles,6448
 swm_tile-eco,bench_latency_cycles,20
 swm_tile-eco,bench_samples_per_cycle,32

@@ -27,7 +27,9 @@ and both give SIGNOFF PASS: `signoff run signoff/swm_tile.toml` with 30
 checks (run tile-so-13, the layout of tile-fp-2) and `signoff run
 signoff/swm_top.toml` with 30 checks and `--record` (run top-so-16, the
 layout of top-fp-4). Every own check passes on them, each with its bad input failing,
-and `signoff/pending` holds no open item. The tile was laid out at commit
+and `signoff/pending` holds no open item. `signoff run --release` passes on
+both levels (runs tile-rel-4 and top-rel-4), and `runs/signoff.csv` holds
+the figures of tile-so-14 and top-so-16. The tile was laid out at commit
 3d11c36 and the top at commit 2c50edd, and the later commits leave the
 inputs of both layouts unchanged. These layouts are not yet a named release, and `make signoff`
 has not been run on them in a fresh clone. Release 1.3 (commit 85c78a0) is
